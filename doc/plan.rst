@@ -1,0 +1,213 @@
+bme plan
+========
+
+bme is the bi-prediction joint motion search engine of a mobile HEVC encoder.
+It refines the integer-pel vector pair of one 16 x 16 luma block at a time,
+starting from the coarse search's vectors, and returns the refined pair and
+its cost to mode decision. It is one flat hard macro in ASAP7, closed at
+1.0 GHz at SS (0.63 V, 100 C). Ports, words and ordering rules are given in
+the interface specification (doc/interface.rst). This document defines the
+search and the implementation.
+
+Search
+------
+
+A search refines two vectors, one for each list. Each is kept as an offset
+``d = (dx, dy)`` in integer pels from its list's start vector, and both start
+at (0, 0).
+
+A search runs six iterations, ``i = 0`` to ``5``. Iteration ``i`` uses phase
+``p = i mod 2``. It tests list L1 when ``i`` is even and L0 when ``i`` is odd,
+and holds the other list's vector. Block pixel (row ``r``, column ``c``),
+with ``0 <= r, c < 16``, belongs to phase ``p`` when ``(r + c) mod 2 = p``, so
+each phase has 128 pixels.
+
+Candidate ``k`` adds offset ``n(k)`` to the tested vector ``t``.
+
+===  ========  ===  ========  ===  ========
+k    n(k)      k    n(k)      k    n(k)
+===  ========  ===  ========  ===  ========
+0    (0, 0)    3    (+1, -1)  6    (-1, +1)
+1    (-1, -1)  4    (-1, 0)   7    (0, +1)
+2    (0, -1)   5    (+1, 0)   8    (+1, +1)
+===  ========  ===  ========  ===  ========
+
+Candidate ``k``'s vector ``u = t + n(k)`` is valid when each component lies
+within -8 to +8 and within the job's limits (``|ux| <= hlimit``,
+``|uy| <= vlimit``). Candidate 0 is always valid.
+
+With ``h`` the held vector, ``W_h`` and ``W_t`` the held and tested lists'
+windows and ``C`` the current block, each pixel of the phase gives
+
+* ``a = W_h[8 + hy + r][8 + hx + c]``,
+* ``b = W_t[8 + uy + r][8 + ux + c]``,
+* ``q = (a + b + 1) >> 1``,
+* ``|C[r][c] - q|``,
+
+and ``sad(k)`` is the sum over the 128 pixels of the phase.
+
+The rate term uses the signed exp-Golomb length of each component of each
+vector difference. For a value ``v``, ``code = 2|v| - 1`` when ``v > 0`` and
+``code = 2|v|`` otherwise, and ``len(v) = 2 floor(log2(code + 1)) + 1``. With
+the candidate's vector in place of the tested list's vector,
+
+``bits(k) = len(d0x - pred_l0_x) + len(d0y - pred_l0_y) + len(d1x - pred_l1_x) + len(d1y - pred_l1_y)``
+
+and ``cost(k) = sad(k) + ((lambda * bits(k)) >> 4)``. An invalid candidate's
+cost is 65,535.
+
+The lowest cost wins, and a tie goes to the lowest ``k``. The winner's vector
+replaces the tested list's vector, which is then held in the next iteration.
+After iteration 5 the result word carries both vectors and the winner's cost.
+
+Widths
+~~~~~~
+
+``sad`` needs 15 bits (at most 128 x 255 = 32,640). A predictor field spans
+-512 to +511, so a difference spans -519 to +520, ``len`` is at most 21 and
+``bits`` at most 84 (7 bits). ``lambda * bits`` fits 19 bits and the rate term
+at most 21,498. A valid cost is therefore at most 54,138, and the 16-bit cost
+never saturates. 65,535 is reserved for invalid candidates, which can never
+win because candidate 0 is valid.
+
+Window rows outside 0 to 31 and columns outside 0 to 31 are read only by
+invalid candidates, so their content is never seen.
+
+The reference model (model/bme_model.py) implements exactly this definition.
+
+Units
+-----
+
+=====================  ======================================================
+module                 function
+=====================  ======================================================
+``bme_cmd_port``       command input register, word decode, job queue of four
+``bme_ref_loader``     reference fill buffer, slot states, bank write requests
+``bme_ctu_loader``     CTU fill, row pairing, block states, memory writes
+``bme_window_banks``   eight bank wrappers, read and write multiplexing, read
+                       registers
+``bme_ctu_buffer``     CTU memory wrapper and its read register
+``bme_shuffle``        bank rotation, column shift and phase selection
+``bme_lane_array``     nine ``bme_lane`` instances (bi-average, absolute
+                       difference, adder tree, accumulator)
+``bme_sequencer``      job start, iteration, list, phase and row counters,
+                       read addresses, stall register
+``bme_select``         9-way minimum, vector update, motion vector cost,
+                       candidate validity
+``bme_result_port``    result register pair
+``bme_reset_sync``     two-stage reset synchronizer
+``bme_clock_gate``     integrated clock gate (ICG cell)
+``bme_sram_64x256``    bank macro with its own clock gate
+``bme_sram_256x128``   CTU macro with its own clock gate
+=====================  ======================================================
+
+``SAMPLES_PER_CYCLE`` sets the samples that each lane takes per cycle. At 16
+(the design point) a cycle covers two block rows and an iteration reads for 8
+cycles. At 8 a cycle covers one block row and an iteration reads for 16
+cycles, so a search takes about 150 to 160 cycles and only one reference pair
+fits a block.
+
+Memories
+--------
+
+Each list has four fakeram7_64x256 banks (64 words of 256 bits). Window row
+``r`` of slot ``s`` is stored in bank ``r mod 4`` of its list at address
+``8s + r/4``, one row a word. Any four consecutive rows lie in four different
+banks, so a single cycle reads the four rows that the tested list's nine
+candidates need for two block rows (rows ``7 + ty + 2k`` to ``10 + ty + 2k``
+for row pair ``k``). The held list needs two rows from two banks, and its
+other two banks are not read.
+
+The CTU memory is one fakeram_256x128 (256 words of 128 bits). The word at
+address ``{block, phase, pair}`` holds the 16 phase samples of block rows
+``2 pair`` and ``2 pair + 1``: sample ``j < 8`` is row ``2 pair``, column
+``2j + phase``, and sample ``j >= 8`` is row ``2 pair + 1``, column
+``2(j - 8) + 1 - phase``. One read gives the current samples of one cycle.
+
+Both macros are single port, without a write mask. Read data is valid only in
+the cycle after an enabled read, so every read register captures in exactly
+that cycle. Loader writes use cycles in which the macro is not read.
+
+Pipeline and refinement loop
+----------------------------
+
+Edges are counted from the edge at which the banks perform the last read of
+an iteration.
+
+====  ========================================================================
+edge  stage
+====  ========================================================================
+1     bank and CTU read
+2     read registers (tested list 4 x 256 bits, held list 2 x 256, CTU 128)
+3     shuffle register (tested strip 4 rows x 18 pixels, held 16 samples,
+      current 16 samples)
+4     lane stage 1: bi-average and absolute difference
+5     lane stage 2: adder tree of 16
+6     accumulator, preloaded with the candidate's motion vector cost
+7     9-way minimum, first two levels
+8     9-way minimum, last two levels, winner index
+9     vector update, next read addresses registered at the bank pins
+10    first read of the next iteration
+====  ========================================================================
+
+The loop from the last read of one iteration to the first read of the next
+is therefore 9 cycles, and an iteration takes 16. The motion vector cost and
+the validity of the next iteration's candidates are computed during the loop,
+from the updated vectors, so the accumulator preload is ready when the first
+row pair arrives. The path from edge 6 to edge 9 cannot be pipelined further.
+
+Stall
+-----
+
+The global stall ``stall_q`` is one register after its sources:
+
+* a loader whose buffer is full of rows waiting for an idle memory cycle
+  (``force_write`` of either loader),
+* a full result register pair (``result_full``),
+* no search in flight and no job able to start.
+
+``stall_q`` freezes the read registers, the shuffle, the lanes and the select
+through the enables of their clock gates. Read issue runs one stage ahead of
+them, so it stops on the unregistered sources (``stall_next``, the D input of
+``stall_q``). The bank and CTU read enables are gated with ``stall_next``
+after the address registers, and those registers hold while it is high. A read
+already at the pins is therefore not performed in the cycle before the later
+stages freeze, and no read is in flight when they do. In a forced cycle no
+memory is read, and the waiting row is written.
+
+A job that cannot start holds back only the next job start. The stall for
+idleness rises only once the running search has drained, so a search always
+finishes and returns its result. A fill row that waits for its slot or block
+to be released never raises the stall. The synchronized reset is ORed into
+every clock-gate enable, so that reset reaches every register whatever the
+stall was doing.
+
+Clock, reset and test
+---------------------
+
+``clk`` is the only clock, 1.0 GHz in ``func`` and 100 MHz in ``shift``. The
+tree is rooted at the west pin. Every register group sits behind an ICG cell,
+enabled by its stage's advance condition, so that stalled and idle cycles cost
+no clock power. At least 85% of the flops are gated. Skew across all flops is
+held to 80 ps.
+
+Each memory macro is clocked through its own clock gate beside it, enabled by
+that cycle's read or write, with ``scan_en`` as test enable. The macro's
+Liberty charges 1.345 pJ on every clock edge, so nine free-running macro
+clocks would cost 24 mW. The gated macro clocks are hung on the register tree
+so that they lead the registers that drive the macro inputs by at least 40 ps
+at FF (about 75 ps at SS). The lead meets the macros' 50 ps hold at every
+corner without buffering some 2,100 inputs.
+
+``rst_n`` passes a two-stage synchronizer of plain flops, so both assertion
+and release take effect two edges after the pin. Every other register that
+needs a reset has a synchronous one, because the kit's scan flops have no
+asynchronous reset, so the clock must run during reset. The minimum reset
+pulse of 4 cycles covers the synchronizer and one edge of reset for every
+register. Pipeline registers behind a valid bit are not reset.
+
+Scan is full scan on SDFH flops, which have only an inverted output, so
+chains invert. 16 chains are stitched by location from ``scan_in`` on the
+west edge to ``scan_out`` on the east edge, with ``scan_en`` as the test enable
+of every clock gate. The two synchronizer flops are left out of the chains.
+In ``shift`` the tester holds ``rst_n`` high.

@@ -1,0 +1,66 @@
+BME_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+BME_FLOW := $(BME_ROOT)/flow
+
+export DESIGN_NAME = bme
+export DESIGN_NICKNAME = bme
+export PLATFORM = asap7
+
+# sources
+export VERILOG_FILES = $(addprefix $(BME_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(BME_ROOT)/design.json"))["files"]))'))
+export SDC_FILE = $(BME_ROOT)/constraints/bme_func.sdc
+export BME_SDC = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# corners
+# Both SRAM views are the one typical view, which the SDC derates by 10%.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+# LVT gives the flops and clock buffers. RVT is loaded for the instantiated ICGx1_ASAP7_75t_R.
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(BME_FLOW)/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export BME_CLOCK_GATE = ICGx1_ASAP7_75t_R
+export BME_GATE_MIN_FLOPS = 2
+
+# floorplan
+# Core 1.5:1 at 52% of the core less the keep-out, from the first synthesis:
+# (cell area + macro area) / 0.52 + 20 x 20 um.
+export DIE_AREA = 0 0 241.92 161.28
+export CORE_AREA = 1.08 1.08 240.84 160.20
+export BME_KEEPOUT = 20 20
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_FLOORPLAN_TCL = $(BME_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(BME_FLOW)/macros.tcl
+export PDN_TCL = $(BME_FLOW)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BME_FLOW)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(BME_FLOW)/pins.tcl
+export BME_SCAN_CHAINS = 16
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(BME_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(BME_FLOW)/cts_post.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export BME_SRAM_LEAD_PS = 75
+
+# repair
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# routing and final report
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(BME_FLOW)/final_pre.tcl

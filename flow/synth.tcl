@@ -1,0 +1,100 @@
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+proc select_list {args} {
+  set found [string trim [tee -q -s result.string select -list {*}$args]]
+  if {$found eq ""} {
+    return {}
+  }
+  return [split $found "\n"]
+}
+
+proc split_path {path} {
+  set slash [string first / $path]
+  return [list [string range $path 0 [expr {$slash - 1}]] [string range $path [expr {$slash + 1}] end]]
+}
+
+proc add_input {module port} {
+  if {[llength [select_list $module/w:$port]] == 0} {
+    yosys add -input $port 1 $module
+  } elseif {[llength [select_list $module/i:$port]] == 0} {
+    error "$module has a wire $port that is not an input"
+  }
+}
+
+# coarse synthesis, every unit kept
+set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+synth -run :fine
+convert_liberty_areas
+keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
+synth -flatten -run coarse:fine {*}$synth_args
+synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+
+chformal -remove
+delete t:\$print
+yosys rename -wire t:*DFF*
+opt -purge
+
+# Sync reset must win over the enable, so such registers take enable | reset first and
+# are then gated like the rest. Equal enables are merged so that each gets one gate.
+dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFFE_PP_} 01 -cell {$_SDFF_PP?_} 01 -cell {$_SDFFCE_PP?P_} 01
+opt_merge
+opt_clean
+
+# clock gates
+set gate_cell [lindex $::env(BME_CLOCK_GATE) 0]
+clockgate -pos $gate_cell ENA:CLK:GCLK -min_net_size $::env(BME_GATE_MIN_FLOPS)
+
+# Inferred gates open on scan_en, as the instantiated ones do, so that shift clocks
+# every flop. The port is carried down to each unit that holds such a gate.
+set top $::env(DESIGN_NAME)
+set test_enable scan_en
+set pending {}
+foreach gate [select_list t:$gate_cell] {
+  lassign [split_path $gate] module cell
+  if {![string match {*clockgate*} $cell]} {
+    continue
+  }
+  add_input $module $test_enable
+  yosys cd $module
+  yosys connect -port $cell SE $test_enable
+  yosys cd
+  if {$module ne $top && $module ni $pending} {
+    lappend pending $module
+  }
+}
+set done {}
+while {[llength $pending]} {
+  set pending [lassign $pending module]
+  lappend done $module
+  foreach instance [select_list t:$module] {
+    lassign [split_path $instance] parent cell
+    add_input $parent $test_enable
+    yosys cd $parent
+    yosys connect -port $cell $test_enable $test_enable
+    yosys cd
+    if {$parent ne $top && $parent ni $pending && $parent ni $done} {
+      lappend pending $parent
+    }
+  }
+}
+hierarchy -check -top $top
+
+# flops and logic
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+abc {*}$abc_args
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# reports
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
+exec cp $::env(SDC_FILE) $::env(RESULTS_DIR)/1_synth.sdc

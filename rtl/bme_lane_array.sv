@@ -1,0 +1,76 @@
+module bme_lane_array #(
+  parameter int SAMPLES_PER_CYCLE = 16
+) (
+  input  logic                            clk,
+  input  logic                            reset,
+  input  logic                            scan_en,
+  input  logic                            stall_q,
+  input  logic                            shuffle_valid,
+  input  logic                            shuffle_first,
+  input  logic                            shuffle_last,
+  input  logic [SAMPLES_PER_CYCLE*51-1:0] tested_views,
+  input  logic [SAMPLES_PER_CYCLE*8-1:0]  held_samples,
+  input  logic [SAMPLES_PER_CYCLE*8-1:0]  current_samples,
+  input  logic [8:0]                      candidate_valid,
+  input  logic [143:0]                    preload,
+  output logic [143:0]                    costs,
+  output logic                            cost_valid
+);
+
+  // candidate offsets, centre first and then raster order
+  localparam int OFFSET_X [9] = '{0, -1, 0, 1, -1, 1, -1, 0, 1};
+  localparam int OFFSET_Y [9] = '{0, -1, -1, -1, 0, 0, 1, 1, 1};
+
+  logic stage1_valid;
+  logic stage1_first;
+  logic stage1_last;
+  logic stage2_valid;
+  logic stage2_first;
+  logic stage2_last;
+
+  // stage control
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+      cost_valid <= 1'b0;
+    end else if (!stall_q) begin
+      stage1_valid <= shuffle_valid;
+      stage2_valid <= stage1_valid;
+      cost_valid <= stage2_valid & stage2_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall_q) begin
+      stage1_first <= shuffle_first;
+      stage1_last <= shuffle_last;
+      stage2_first <= stage1_first;
+      stage2_last <= stage1_last;
+    end
+  end
+
+  // lanes
+  for (genvar k = 0; k < 9; k++) begin : lane
+    bme_lane #(
+      .SAMPLES_PER_CYCLE (SAMPLES_PER_CYCLE),
+      .OFFSET_X          (OFFSET_X[k]),
+      .OFFSET_Y          (OFFSET_Y[k])
+    ) candidate (
+      .clk               (clk),
+      .reset             (reset),
+      .scan_en           (scan_en),
+      .stage1_enable     (~stall_q & shuffle_valid & candidate_valid[k]),
+      .stage2_enable     (~stall_q & stage1_valid & candidate_valid[k]),
+      .accumulate_enable (~stall_q & stage2_valid & (candidate_valid[k] | stage2_first)),
+      .first             (stage2_first),
+      .candidate_valid   (candidate_valid[k]),
+      .tested_views      (tested_views),
+      .held_samples      (held_samples),
+      .current_samples   (current_samples),
+      .preload           (preload[16*k +: 16]),
+      .cost              (costs[16*k +: 16])
+    );
+  end
+
+endmodule

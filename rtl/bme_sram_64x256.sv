@@ -1,0 +1,30 @@
+module bme_sram_64x256 (
+  input  logic         clk,
+  input  logic         test_enable,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [5:0]   address,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
+);
+
+  logic memory_clk;
+
+  // the macro draws energy on every clock edge, so its clock runs only with ce
+  bme_clock_gate gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (memory_clk)
+  );
+
+  fakeram7_64x256 memory (
+    .clk     (memory_clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

@@ -1,0 +1,48 @@
+include = "signoff/bme.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/results/asap7/bme/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/bme/base/6_final.odb"
+gds = "build/flow/results/asap7/bme/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bme_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bme_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/sram/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/sram/fakeram_256x128.sv"]
+
+# scan chains and their ports are stitched by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into 16 chains after global placement"
+
+# rst_n is asynchronous at the pin and passes a two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "outside reset pin, synchronized by bme_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "the tester holds rst_n high during scan shift"
+
+[power]
+mode = "func"
+workload = "test=workload"
