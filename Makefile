@@ -30,7 +30,7 @@ bench: $(BUILD)/bench/Vbme_tb
 	@fail=0; for run in $(RUNS); do \
 		args=$$(echo $$run | tr ',' ' '); \
 		$(BUILD)/bench/Vbme_tb $$args +period_ns=1.0 >$(BUILD)/bench/$$run.log 2>&1; \
-		last=$$(tail -1 $(BUILD)/bench/$$run.log); \
+		last=$$(grep -v '^- ' $(BUILD)/bench/$$run.log | tail -1); \
 		echo "$$run: $$last"; \
 		[ "$$last" = "BENCH PASS" ] || fail=1; \
 	done; exit $$fail

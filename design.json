@@ -19,22 +19,64 @@
     "rtl/bme.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "bme_tb",
-    "files": ["tb/bme_tb.sv"],
+    "files": [
+      "tb/bme_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=single",
+      "+test=reuse",
+      "+test=reset",
+      "+test=resready",
+      "+test=fillwait",
+      "+test=config",
+      "+test=commands",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/bme_model.py",
-  "macros": ["fakeram7_64x256", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/bme_func.sdc"]},
-  "goal": {"figure": "bench_search_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Dynamic Power Reduction of FPGA-based Reconfigurable Computers using Precomputation"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/bme_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_search_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Dynamic Power Reduction of FPGA-based Reconfigurable Computers using Precomputation"
+    ]
+  }
 }

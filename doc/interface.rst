@@ -181,10 +181,18 @@ sender must write each row of a window or block exactly once. A job that does
 not release its slot or block leaves it valid for later jobs.
 
 A reference row, or a completed CTU row pair, whose slot or block is valid or
-retiring waits in its loader until the slot or block is free. One row (one
-pair) may wait so. The fill's ready is low from the cycle after that row (or
-that pair's odd row) was accepted until it has been written. Rows accepted
-before it are written first, and a waiting row never stalls the search.
+retiring waits in its loader until the slot or block is free. Because the
+inputs are registered at the pins, the loader learns of the wait one cycle
+after the transfer, so ready falls at the second edge after that row (or that
+pair's odd row) was accepted. One more row can be accepted at the first edge
+after it, and it waits behind it. Ready stays low until the waiting rows have
+been written. Rows accepted before a waiting row are written first, rows after
+it are written after it, and a waiting row never stalls the search.
+
+Rows are written in the order in which they were accepted. A row for a slot
+that is still in use therefore holds back every row behind it, and the sender
+must not send it ahead of rows that earlier jobs still need, or the queue
+deadlocks.
 
 Reset discards all queued jobs, held head words, fill rows, the running search
 and results that have not been transferred, and makes every slot and block

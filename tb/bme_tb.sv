@@ -762,12 +762,13 @@ module bme_tb;
   endtask
 
   // a row or pair that must wait for a slot or block release holds the
-  // fill's ready low until that result has been transferred
+  // fill's ready low from the second edge after it until that result has
+  // been transferred; one more row may be taken at the first edge
   task automatic check_waiting_fills(bit reference_fire, bit ctu_fire);
-    if (reference_fire && reference_block_result != NONE)
+    if (reference_fire && reference_block_result != NONE && cycle > reference_block_edge + 1)
       fail($sformatf("reference row %h accepted while row %s, accepted at cycle %0d, waits for result %0d",
                      ref_fill_addr, reference_block_row, reference_block_edge, reference_block_result));
-    if (ctu_fire && ctu_block_result != NONE)
+    if (ctu_fire && ctu_block_result != NONE && cycle > ctu_block_edge + 1)
       fail($sformatf("ctu row %h accepted while pair %s, accepted at cycle %0d, waits for result %0d",
                      ctu_fill_addr, ctu_block_row, ctu_block_edge, ctu_block_result));
   endtask
@@ -799,12 +800,12 @@ module bme_tb;
     wait_for = int'(entry[47:32]);
     if (wait_for == NONE || results_seen > wait_for)
       return;
-    if (stream == STREAM_REFERENCE) begin
+    if (stream == STREAM_REFERENCE && reference_block_result == NONE) begin
       reference_block_result = wait_for;
       reference_block_edge = cycle;
       reference_block_row = $sformatf("%h (slot %0d list %0d row %0d)", ref_fill_addr, ref_fill_addr[8:6],
                                       ref_fill_addr[5], ref_fill_addr[4:0]);
-    end else if (ctu_fill_addr[0]) begin
+    end else if (stream == STREAM_CTU && ctu_fill_addr[0] && ctu_block_result == NONE) begin
       ctu_block_result = wait_for;
       ctu_block_edge = cycle;
       ctu_block_row = $sformatf("%h (block %0d row %0d)", ctu_fill_addr, ctu_fill_addr[7:4], ctu_fill_addr[3:0]);
