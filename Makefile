@@ -8,7 +8,7 @@ BENCH := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("desig
 RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 SIM_MODELS := tb/sram/fakeram7_64x256.sv tb/sram/fakeram_256x128.sv tb/cells/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: all bench model cases ci signoff signoff-early views clean-bench
+.PHONY: all bench model cases signoff views ci ci-model ci-signoff ci-xcheck ci-flow ci-early xcheck xcheck-bad
 
 all: views
 
@@ -40,3 +40,46 @@ signoff:
 	signoff run signoff/bme.toml -j $(NUM_CORES)
 
 include flow/flow.mk
+
+# ci: the checks that every landing runs, one line each, then a count
+CI_STEPS := ci-model ci-signoff ci-xcheck ci-flow ci-early
+
+ci:
+	@mkdir -p $(BUILD)
+	@passed=0; failed=0; for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory $$step >$(BUILD)/$$step.log 2>&1; then \
+			echo "PASS $$step"; passed=$$((passed + 1)); \
+		else \
+			echo "FAIL $$step"; tail -20 $(BUILD)/$$step.log; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed = 0 ]
+
+ci-model:
+	$(PYTHON) -m pytest -q model
+
+ci-signoff:
+	signoff run signoff/bme.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci
+
+ci-xcheck: xcheck xcheck-bad
+
+ci-flow: flow-ci
+
+ci-early: place
+	signoff run signoff/bme.toml --early $(FLOW_RESULTS)/3_place.odb -j $(NUM_CORES) --out $(BUILD)/signoff/early
+
+# four-state run: no control output unknown after reset
+xcheck:
+	mkdir -p $(BUILD)/xcheck
+	iverilog -g2012 -o $(BUILD)/xcheck/sim -s bme_xcheck_tb tests/xcheck/bme_xcheck_tb.sv $(SIM_MODELS) $(RTL)
+	vvp -n $(BUILD)/xcheck/sim | tee $(BUILD)/xcheck/run.log
+	grep -q '^XCHECK PASS' $(BUILD)/xcheck/run.log
+
+# the four-state run must fail on a design whose reset never acts
+xcheck-bad:
+	rm -rf $(BUILD)/xcheck_bad && mkdir -p $(BUILD)/xcheck_bad
+	sed 's/assign reset = .*/assign reset = 1'"'"'b0;/' rtl/bme_reset_sync.sv >$(BUILD)/xcheck_bad/bme_reset_sync.sv
+	iverilog -g2012 -o $(BUILD)/xcheck_bad/sim -s bme_xcheck_tb tests/xcheck/bme_xcheck_tb.sv $(SIM_MODELS) \
+		$(filter-out rtl/bme_reset_sync.sv,$(RTL)) $(BUILD)/xcheck_bad/bme_reset_sync.sv
+	vvp -n $(BUILD)/xcheck_bad/sim | tee $(BUILD)/xcheck_bad/run.log
+	grep -q '^XCHECK FAIL' $(BUILD)/xcheck_bad/run.log

@@ -30,16 +30,21 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export BME_CLOCK_GATE = ICGx1_ASAP7_75t_R
 export BME_GATE_MIN_FLOPS = 2
+export BME_ABC_DONT_USE = *_ASAP7_75t_R *_ASAP7_75t_SL
 
 # floorplan
-# Core 1.5:1 at 52% of the core less the keep-out, from the first synthesis:
-# (cell area + macro area) / 0.52 + 20 x 20 um.
-export DIE_AREA = 0 0 241.92 161.28
-export CORE_AREA = 1.08 1.08 240.84 160.20
+# The core is 1.5:1 at 52% of the core less the keep-out. With 9,105 um2 of cells after
+# the scan swap and 13,853 um2 of macros it is 44,551 um2, so 638 rows of 4,789 sites.
+export DIE_AREA = 0 0 262.926 176.58
+export CORE_AREA = 2.16 2.16 260.766 174.42
 export BME_KEEPOUT = 20 20
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
-export POST_FLOORPLAN_TCL = $(BME_FLOW)/scan_swap.tcl
+export BME_CTU_INSET = 4.32
+export BME_CTU_CHANNEL = 8
+export BME_BANK_CHANNEL = 26
+export POST_FLOORPLAN_TCL = $(BME_FLOW)/floorplan.tcl
+export BME_SCAN_EXCLUDE = reset_sync/*
 export MACRO_PLACEMENT_TCL = $(BME_FLOW)/macros.tcl
 export PDN_TCL = $(BME_FLOW)/pdn.tcl
 

@@ -12,7 +12,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 FLOW_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SYNTH_INPUTS := $(FLOW_RTL) design.json constraints/bme_func.sdc flow/config.mk flow/synth.tcl
-FLOW_FLOORPLAN_INPUTS := flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+FLOW_FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 FLOW_PLACE_INPUTS := flow/scan_stitch.tcl flow/pins.tcl
 FLOW_CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl
 FLOW_FINISH_INPUTS := flow/final_pre.tcl

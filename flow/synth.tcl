@@ -85,6 +85,11 @@ hierarchy -check -top $top
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
+
+# Logic maps to LVT only, so SLVT enters where repair finds a path short, not wherever ABC likes it.
+foreach cell $::env(BME_ABC_DONT_USE) {
+  lappend abc_args -dont_use $cell
+}
 abc {*}$abc_args
 splitnets
 opt_clean -purge

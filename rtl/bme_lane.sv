@@ -64,7 +64,9 @@ module bme_lane #(
   );
 
   always_ff @(posedge stage1_clk) begin
-    difference_q <= difference;
+    for (int s = 0; s < SAMPLES_PER_CYCLE; s++) begin
+      difference_q[s] <= difference[s];
+    end
   end
 
   // stage 2, adder tree

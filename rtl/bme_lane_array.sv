@@ -17,9 +17,18 @@ module bme_lane_array #(
   output logic                            cost_valid
 );
 
-  // candidate offsets, centre first and then raster order
-  localparam int OFFSET_X [9] = '{0, -1, 0, 1, -1, 1, -1, 0, 1};
-  localparam int OFFSET_Y [9] = '{0, -1, -1, -1, 0, 0, 1, 1, 1};
+  // candidate k sits at cell k - 1 of the 3 x 3 raster for k < 5, else at cell k
+  function automatic int offset_x(input int k);
+    int position;
+    position = (k < 5) ? k - 1 : k;
+    return (k == 0) ? 0 : position % 3 - 1;
+  endfunction
+
+  function automatic int offset_y(input int k);
+    int position;
+    position = (k < 5) ? k - 1 : k;
+    return (k == 0) ? 0 : position / 3 - 1;
+  endfunction
 
   logic stage1_valid;
   logic stage1_first;
@@ -54,8 +63,8 @@ module bme_lane_array #(
   for (genvar k = 0; k < 9; k++) begin : lane
     bme_lane #(
       .SAMPLES_PER_CYCLE (SAMPLES_PER_CYCLE),
-      .OFFSET_X          (OFFSET_X[k]),
-      .OFFSET_Y          (OFFSET_Y[k])
+      .OFFSET_X          (offset_x(k)),
+      .OFFSET_Y          (offset_y(k))
     ) candidate (
       .clk               (clk),
       .reset             (reset),

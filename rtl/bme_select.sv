@@ -23,8 +23,18 @@ module bme_select (
   output logic [143:0] preload
 );
 
-  localparam int OFFSET_X [9] = '{0, -1, 0, 1, -1, 1, -1, 0, 1};
-  localparam int OFFSET_Y [9] = '{0, -1, -1, -1, 0, 0, 1, 1, 1};
+  // candidate k sits at cell k - 1 of the 3 x 3 raster for k < 5, else at cell k
+  function automatic int offset_x(input int k);
+    int position;
+    position = (k < 5) ? k - 1 : k;
+    return (k == 0) ? 0 : position % 3 - 1;
+  endfunction
+
+  function automatic int offset_y(input int k);
+    int position;
+    position = (k < 5) ? k - 1 : k;
+    return (k == 0) ? 0 : position / 3 - 1;
+  endfunction
 
   // lowest cost of four, ties to the lowest index, as {index, cost}
   function automatic logic [17:0] minimum4(input logic [63:0] group);
@@ -158,7 +168,7 @@ module bme_select (
       if (k == 0) begin
         candidate_valid[k] <= 1'b1;
       end else begin
-        candidate_valid[k] <= valid_x[OFFSET_X[k] + 1] & valid_y[OFFSET_Y[k] + 1];
+        candidate_valid[k] <= valid_x[offset_x(k) + 1] & valid_y[offset_y(k) + 1];
       end
     end
     for (int n = 0; n < 3; n++) begin
@@ -195,7 +205,7 @@ module bme_select (
 
   always_ff @(posedge bits_clk) begin
     for (int k = 0; k < 9; k++) begin
-      half_bits[k] <= 6'(held_length) + 6'(tested_length_x[OFFSET_X[k] + 1]) + 6'(tested_length_y[OFFSET_Y[k] + 1]) + 6'd2;
+      half_bits[k] <= 6'(held_length) + 6'(tested_length_x[offset_x(k) + 1]) + 6'(tested_length_y[offset_y(k) + 1]) + 6'd2;
     end
   end
 
@@ -282,8 +292,8 @@ module bme_select (
     step_y = 5'd0;
     for (int k = 1; k < 9; k++) begin
       if (winner == 4'(k)) begin
-        step_x = 5'(OFFSET_X[k]);
-        step_y = 5'(OFFSET_Y[k]);
+        step_x = 5'(offset_x(k));
+        step_y = 5'(offset_y(k));
       end
     end
   end

@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed before design work began, against the requirements
+alone, by working concrete cases through it. Each fault below was shown with a
+failing case. The table gives the fix that the plan and the implementation
+now carry, and the bench run (``+test=NAME``) or flow step that covers it.
+Rows C1 to C4 come from a second reading of the plan and from the first
+implementation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A stall that rises in a read burst lets the bank read register
+       overwrite a row pair that the frozen shuffle never took, so every lane
+       sums 112 samples.
+     - serious
+     - Read issue and the address registers stop on ``stall_next``. A read
+       register loads only in the cycle after a performed read.
+     - ``stalls`` (fill bursts shifted one cycle per job, result back-pressure
+       windows of every length), ``random``
+   * - R2
+     - With one job sent and the queue then empty, the idle stall freezes the
+       running search and its result never appears.
+     - serious
+     - A job that cannot start only holds back the next start. The idle stall
+       rises once the running search has drained.
+     - ``single``
+   * - R3
+     - A job that reuses a slot released by the job before it can start on the
+       old window while that job still runs.
+     - serious
+     - Slots and blocks move through free, loading, valid and retiring. Only
+       valid ones can start a job.
+     - ``reuse``
+   * - R4
+     - Reset during a stall never reaches the gated registers, so the first job
+       after reset continues an old search.
+     - serious
+     - The synchronized reset is ORed into every clock-gate enable.
+     - ``reset`` (reset during a stall with a result waiting), the four-state
+       Icarus run, sign-off gate-level runs from random starts
+   * - R5
+     - A registered ready is still high at the edge at which reset takes
+       effect, so a fill row is accepted and lost.
+     - serious
+     - Two plain synchronizer flops. Every ready output is ANDed with the
+       synchronized reset.
+     - ``reset`` (resets in mid-traffic with every valid held high, 4-cycle
+       resets, a transfer in the first cycle after reset)
+   * - R6
+     - A registered copy of ``res_ready`` lets one result be taken twice.
+     - minor
+     - ``res_ready`` drives the result register pair's load enables directly.
+     - ``resready`` (toggling every cycle, then random)
+   * - R7
+     - A fill row for a slot in use, taken behind rows for free slots, either
+       corrupts the running search or deadlocks it through the stall.
+     - serious
+     - The row waits in the loader, ready falls behind it, and a waiting row
+       never raises the stall.
+     - ``fillwait``, ``reuse``
+   * - R8
+     - The vector update could be read as moving the list tested next.
+     - minor
+     - The winner replaces the vector of the list tested in this iteration.
+     - every run, against the model
+   * - R9
+     - A 50 ps macro clock lead at SS shrinks to about 27 ps at FF, short of
+       the macros' 50 ps hold.
+     - minor
+     - Each macro clock leads its input registers by at least 40 ps at FF.
+     - flow clock tree step, sign-off hold at FF
+   * - R10
+     - Nine free-running macro clocks add 24 mW that the grid was not sized
+       for.
+     - minor
+     - Each macro has its own clock gate enabled by that cycle's access.
+     - sign-off power and IR drop on the workload
+   * - R11
+     - The 84 um CTU memory does not fit the 65 um middle band.
+     - minor
+     - The CTU memory stands west of both bank rows.
+     - floorplan script, CI floorplan check
+   * - R12
+     - South banks in R0 or MY put their read pins at the die edge.
+     - minor
+     - South pairs are placed MX and R180.
+     - CI floorplan check, congestion map at global route
+   * - C1
+     - A loader stall raised between two reads of a burst: the read at the
+       address pins is performed although ``stall_q`` freezes the shuffle one
+       edge later, and one row pair is lost.
+     - serious
+     - Each bank's read enable is gated with ``stall_next`` after the address
+       register, which holds while it is high. Loader writes are multiplexed
+       in behind it.
+     - ``stalls``
+   * - C2
+     - The vector cost has no start vector. An encoder that sends its plain
+       predictor makes the engine rank candidates around the wrong point.
+     - serious
+     - Predictor fields are defined as predictor minus start vector, in
+       integer pels, in the interface specification and the model.
+     - ``config`` (predictors pulling the result), model self-test
+   * - C3
+     - With registered inputs a loader learns that a fill row must wait one
+       cycle after accepting it, so ready cannot fall at the next edge.
+     - minor
+     - The specification lets one more row be accepted behind a waiting row,
+       and ready falls at the second edge.
+     - ``fillwait``, ``reuse``
+   * - C4
+     - Six iterations move each vector at most three steps, so offsets stay
+       within -3 to +3 and the -8 to +8 window bound is never reached at the
+       ports.
+     - minor
+     - None needed. The bound is kept for the window layout, and the search
+       limits are tested from 0 to 15.
+     - ``config``, model self-test of the window edge
