@@ -48,6 +48,7 @@
       "+test=single",
       "+test=reuse",
       "+test=reset",
+      "+test=resetsweep",
       "+test=resready",
       "+test=fillwait",
       "+test=config",

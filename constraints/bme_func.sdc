@@ -54,7 +54,9 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # reset
 set_input_delay {*}$outside 0 [get_ports rst_n]
 
-# rst_n is asynchronous and only enters the first synchronizer stage, so it gets a bound
-# instead of a budget, and no hold check
+# rst_n is asynchronous and enters only the first synchronizer stage, so it gets a
+# bound instead of a budget
 set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n]
+
+# a synchronizer input has no hold requirement
 set_false_path -hold -from [get_ports rst_n]

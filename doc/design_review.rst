@@ -114,9 +114,9 @@ implementation.
      - With registered inputs a loader learns that a fill row must wait one
        cycle after accepting it, so ready cannot fall at the next edge.
      - minor
-     - The specification lets one more row be accepted behind a waiting row,
-       and ready falls at the second edge.
-     - ``fillwait``, ``reuse``
+     - A row waits when its turn to be written comes, rows behind it wait
+       too, and the port accepts at most four rows behind it.
+     - ``fillwait``, ``reuse``, ``random``
    * - C4
      - Six iterations move each vector at most three steps, so offsets stay
        within -3 to +3 and the -8 to +8 window bound is never reached at the

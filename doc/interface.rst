@@ -180,14 +180,17 @@ Rows are counted, not checked. A row written twice counts twice, so the
 sender must write each row of a window or block exactly once. A job that does
 not release its slot or block leaves it valid for later jobs.
 
-A reference row, or a completed CTU row pair, whose slot or block is valid or
-retiring waits in its loader until the slot or block is free. Because the
-inputs are registered at the pins, the loader learns of the wait one cycle
-after the transfer, so ready falls at the second edge after that row (or that
-pair's odd row) was accepted. One more row can be accepted at the first edge
-after it, and it waits behind it. Ready stays low until the waiting rows have
-been written. Rows accepted before a waiting row are written first, rows after
-it are written after it, and a waiting row never stalls the search.
+A reference row, or a completed CTU row pair, is written only while its slot
+or block is free or loading. One whose slot or block is valid or retiring
+when its turn comes waits in its loader until the slot or block is free, and
+every row accepted after it waits behind it. A waiting row never stalls the
+search. Ready falls once the loader is full, and while a row waits the port
+accepts at most four more rows. The loader learns of a wait from its pin
+register, one cycle after the transfer, so at least one row can always be
+accepted behind a waiting row.
+
+A completed CTU row pair leaves no even row held, so an odd row repeated
+after its pair is discarded.
 
 Rows are written in the order in which they were accepted. A row for a slot
 that is still in use therefore holds back every row behind it, and the sender

@@ -5,9 +5,13 @@ export DESIGN_NAME = bme
 export DESIGN_NICKNAME = bme
 export PLATFORM = asap7
 
+# every stage
+export SKIP_REPORT_METRICS = 1
+
 # sources
 export VERILOG_FILES = $(addprefix $(BME_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(BME_ROOT)/design.json"))["files"]))'))
-export SDC_FILE = $(BME_ROOT)/constraints/bme_func.sdc
+export BME_FUNC_SDC = $(BME_ROOT)/constraints/bme_func.sdc
+export SDC_FILE = $(BME_FLOW)/constraints.tcl
 export BME_SDC = $(SDC_FILE)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
@@ -23,6 +27,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # LVT gives the flops and clock buffers. RVT is loaded for the instantiated ICGx1_ASAP7_75t_R.
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 1000
 export SYNTH_SCRIPT = $(BME_FLOW)/synth.tcl
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
@@ -49,7 +54,7 @@ export MACRO_PLACEMENT_TCL = $(BME_FLOW)/macros.tcl
 export PDN_TCL = $(BME_FLOW)/pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BME_FLOW)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(BME_FLOW)/pins.tcl
 export BME_SCAN_CHAINS = 16

@@ -1,29 +1,41 @@
 FLOW_WORK := $(abspath $(BUILD))/flow
 FLOW_STAMPS := $(FLOW_WORK)/stamps
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/bme/base
-FLOW_LOGS := $(FLOW_WORK)/logs/asap7/bme/base
-FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/bme/base
+FLOW_PLACED := $(FLOW_RESULTS)/3_place.odb
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
+# stage inputs: files, and the headings of their paragraphs in config.mk
 FLOW_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_SYNTH_INPUTS := $(FLOW_RTL) design.json constraints/bme_func.sdc flow/config.mk flow/synth.tcl
-FLOW_FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
-FLOW_PLACE_INPUTS := flow/scan_stitch.tcl flow/pins.tcl
-FLOW_CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl
-FLOW_FINISH_INPUTS := flow/final_pre.tcl
+FLOW_SYNTH_FILES := $(FLOW_RTL) constraints/bme_func.sdc flow/constraints.tcl flow/synth.tcl
+FLOW_SYNTH_SETTINGS := every stage|sources|corners|synthesis
+FLOW_FLOORPLAN_FILES := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+FLOW_FLOORPLAN_SETTINGS := floorplan
+FLOW_PLACE_FILES := flow/scan_stitch.tcl flow/pins.tcl
+FLOW_PLACE_SETTINGS := placement
+FLOW_CTS_FILES := flow/cts_pre.tcl flow/cts_post.tcl
+FLOW_CTS_SETTINGS := clock tree|repair
+FLOW_ROUTE_FILES :=
+FLOW_ROUTE_SETTINGS := routing and final report
+FLOW_FINISH_FILES := flow/final_pre.tcl
+FLOW_FINISH_SETTINGS := routing and final report
 
-.PHONY: synth floorplan place cts route finish flow-ci flow-clean check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan place cts route finish flow-checks flow-ci flow-image check-floorplan check-floorplan-bad FORCE
 
 # Stages rerun when the content of their inputs changes, not their dates. A hash
 # file is rewritten only when it differs, and each stage stamp depends on it.
 $(FLOW_STAMPS)/%.hash: FORCE
 	@mkdir -p $(FLOW_STAMPS)
-	@{ echo '$(FLOW_DONT_USE) $(NUM_CORES)'; cat $(FLOW_$(shell echo $* | tr a-z A-Z)_INPUTS) | sha256sum; } >$@.new
+	@{ echo '$(FLOW_DONT_USE)'; \
+	  cat /dev/null $(FLOW_$(shell echo $* | tr a-z A-Z)_FILES); \
+	  awk -v heads='$(FLOW_$(shell echo $* | tr a-z A-Z)_SETTINGS)' \
+	    'BEGIN { RS = "" } { split($$0, line, "\n") } line[1] ~ "^# (" heads ")$$"' flow/config.mk; \
+	} | sha256sum >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.hash
@@ -43,7 +55,7 @@ $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/place.done $(FLOW_STAMPS)/cts.hash
 	$(ORFS) do-cts
 	touch $@
 
-$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/cts.done
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/cts.done $(FLOW_STAMPS)/route.hash
 	$(ORFS) do-route
 	touch $@
 
@@ -54,10 +66,31 @@ $(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/finish.hash
 
 synth floorplan place cts route finish: %: $(FLOW_STAMPS)/%.done
 
-# ci: placement, its own checks and the floorplan targets
-flow-ci: place
-	$(ORFS) do-placed-checks
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
+# Placed database against the committed constraints: the tool's warning for a
+# pattern that matches nothing fails the check too.
+flow-checks: place
+	set -o pipefail; BME_PLACED=$(FLOW_PLACED) BME_SDC=constraints/bme_func.sdc \
+	  $(OPENROAD) flow/check_placed.tcl 2>&1 | tee $(FLOW_WORK)/check_placed.log
+	! grep -E 'STA-[0-9]+.* not found' $(FLOW_WORK)/check_placed.log
 
-flow-clean:
-	rm -rf $(FLOW_WORK)
+check-floorplan: place
+	BME_PLACED=$(FLOW_PLACED) BME_CONFIG=flow/config.mk $(OPENROAD) flow/check_floorplan.tcl
+
+# the same check on a deliberately broken copy in memory must fail on each fault
+check-floorplan-bad: place
+	BME_PLACED=$(FLOW_PLACED) BME_CONFIG=flow/config.mk BME_EDIT=tests/cases/floorplan_bad.tcl \
+	  $(OPENROAD) flow/check_floorplan.tcl >$(FLOW_WORK)/check_floorplan_bad.log 2>&1; \
+	  status=$$?; grep FAIL $(FLOW_WORK)/check_floorplan_bad.log; \
+	  test $$status -ne 0 && test $$(grep -c FAIL: $(FLOW_WORK)/check_floorplan_bad.log) -ge 5
+
+flow-ci: flow-checks check-floorplan check-floorplan-bad
+
+# layout picture of the placed design
+flow-image: place
+	printf 'read_db %s\nwrite_def %s\n' $(FLOW_PLACED) $(FLOW_WORK)/bme_placed.def >$(FLOW_WORK)/write_def.tcl
+	$(OPENROAD) $(FLOW_WORK)/write_def.tcl
+	klayout -zz -r flow/layout_image.py -rd def_file=$(FLOW_WORK)/bme_placed.def \
+	  -rd image=$(FLOW_WORK)/bme_placed.png -rd width=1500 \
+	  -rd lefs="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+	    asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	    fakeram7_64x256.lef fakeram_256x128.lef)"

@@ -22,5 +22,3 @@ define_pdn_grid -name sram -macro -cells {fakeram7_64x256 fakeram_256x128} -volt
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
-
-pdngen

@@ -316,6 +316,8 @@ def evaluate(segment, pools):
 # file writing
 
 def write_case(name, segments, pools):
+    assert len(segments) < 255, "%s: too many segments" % name
+    assert segments[-1].abort_gate == NONE, "%s: the last segment must not end in reset" % name
     command_lines, ref_lines, ctu_lines, result_lines, ready_lines, segment_lines = [], [], [], [], [], []
     summary = []
     for number, segment in enumerate(segments):
@@ -324,16 +326,16 @@ def write_case(name, segments, pools):
         ref_base = len(ref_lines)
         ctu_base = len(ctu_lines)
         for gate, gap, word in segment.commands:
-            command_lines.append("%x_%04x_%04x_%016x" % (number, gate, gap, word))
+            command_lines.append("%02x_%04x_%04x_%016x" % (number, gate, gap, word))
         for kind, gate, gap, pace, address, image, wait in segment.ref:
-            ref_lines.append("%x%x_%04x_%04x_%02x_%04x_%04x_%04x" % (number, kind, gate, gap, pace, wait, address, image))
+            ref_lines.append("%02x%x_%04x_%04x_%02x_%04x_%04x_%04x" % (number, kind, gate, gap, pace, wait, address, image))
         for kind, gate, gap, pace, address, image, wait in segment.ctu:
-            ctu_lines.append("%x%x_%04x_%04x_%02x_%04x_%04x_%04x" % (number, kind, gate, gap, pace, wait, address, image))
+            ctu_lines.append("%02x%x_%04x_%04x_%02x_%04x_%04x_%04x" % (number, kind, gate, gap, pace, wait, address, image))
         for command_index, ref_index, ctu_index, word in evaluation.results:
-            result_lines.append("%x000_%04x_%04x_%04x_%016x" % (number, command_base + command_index,
+            result_lines.append("%02x000_%04x_%04x_%04x_%016x" % (number, command_base + command_index,
                                                             ref_base + ref_index, ctu_base + ctu_index, word))
         for gate, delay, length in segment.ready_windows:
-            ready_lines.append("%x000_%04x_%04x_%04x" % (number, gate, delay, length))
+            ready_lines.append("%02x000_%04x_%04x_%04x" % (number, gate, delay, length))
         segment_lines.append("%02x_%04x_%04x_%x%x_%02x%02x_%02x%02x_%02x%02x_%02x_%04x_%04x_00" % (
             segment.reset_cycles, segment.abort_gate, segment.abort_delay, segment.ready, segment.flags,
             segment.ref_rate[0], segment.ref_rate[1], segment.ctu_rate[0], segment.ctu_rate[1],
@@ -341,12 +343,15 @@ def write_case(name, segments, pools):
             segment.blocks))
         summary.append((number, evaluation.stats, len(segment.ref), len(segment.ctu), len(segment.commands)))
 
+    # table depths of the testbench
+    assert len(command_lines) < 2048 and max(len(ref_lines), len(ctu_lines)) < 2048
+    assert len(result_lines) < 1024 and len(ready_lines) < 512
     files = {
-        "cmd": (command_lines, 25),
-        "ref": (ref_lines, 24),
-        "ctu": (ctu_lines, 24),
-        "res": (result_lines, 32),
-        "rdy": (ready_lines, 16),
+        "cmd": (command_lines, 26),
+        "ref": (ref_lines, 25),
+        "ctu": (ctu_lines, 25),
+        "res": (result_lines, 33),
+        "rdy": (ready_lines, 17),
         "seg": (segment_lines, 36),
     }
     for suffix, (lines, digits) in files.items():
@@ -673,7 +678,8 @@ def commands(pools):
     segment.job(2, 1, True, True, (0, 0, 0, 0), tag=0x13)
 
     # ctu pairing: an odd row without its even row, an even row replaced,
-    # pairs out of order and interleaved with another block
+    # an odd row sent again after its pair, pairs out of order and
+    # interleaved with another block
     junk_image = 0
     segment.ctu_row(5, 1, junk_image)
     segment.ctu_row(5, 4, junk_image)
@@ -681,6 +687,7 @@ def commands(pools):
     segment.ctu_row(6, 0, junk_image)
     segment.ctu_row(5, 6, pairs[4][0])
     segment.ctu_row(5, 7, pairs[4][0])
+    segment.ctu_row(5, 7, junk_image)
     for pair in (0, 7, 5, 1, 2):
         segment.ctu_row(5, 2 * pair, pairs[4][0])
         segment.ctu_row(6, 2 * pair, pairs[5][0])
@@ -692,6 +699,7 @@ def commands(pools):
     segment.ctu_row(5, 8, pairs[4][0])
     segment.ctu_row(6, 8, pairs[5][0])
     segment.ctu_row(6, 9, pairs[5][0])
+    segment.ctu_row(6, 9, junk_image)
     segment.ctu_row(6, 6, pairs[5][0])
     segment.ctu_row(6, 7, pairs[5][0])
     segment.ctu_row(5, 8, pairs[4][0])
@@ -750,7 +758,115 @@ def resets(pools):
     traffic(clean, 10)
     last = Segment(reset_cycles=4)
     traffic(last, 6, lam=120)
-    return [stalled, busy, toggling, clean, last]
+
+    loaded = random.Random(22)
+    junk = 0
+
+    # a refill of block 3 and slot 1 waits for a result that is never taken
+    waiting = Segment(reset_cycles=4, abort_gate=0, abort_delay=500)
+    index = loaded.randrange(len(images))
+    waiting.fill_window(1, images[index])
+    waiting.fill_block(3, blocks[index])
+    waiting.job(1, 3, True, True, (1, 1, -2, 0))
+    waiting.fill_block(3, blocks[(index + 1) % len(blocks)])
+    waiting.fill_window(1, images[(index + 1) % len(images)])
+    waiting.ready_low(0, 0, 1000)
+
+    # every slot and block part-loaded at a minimum reset, and block 9 row 14
+    # held by the ctu loader. The rows of slot 0 and block 0 wait for a release.
+    partial = Segment(reset_cycles=4, abort_gate=1, abort_delay=300)
+    index = loaded.randrange(len(images))
+    partial.fill_window(0, images[index])
+    partial.fill_block(0, blocks[index])
+    partial.job(0, 0, True, True, (2, -1, 1, -3))
+    for slot in list(range(1, 8)) + [0]:
+        for beat in range(8 * slot + 5):
+            partial.fill_row(slot, beat % 2, beat // 2, junk)
+    for block in list(range(1, 16)) + [0]:
+        for row in range(2 * (block % 7 + 1)):
+            partial.ctu_row(block, row, junk)
+    partial.ctu_row(9, 14, junk)
+
+    # odd rows alone are dropped after reset, then every block and slot is
+    # loaded and searched. Jobs run in the reverse order of the block fills,
+    # so a block that turns valid a pair early holds back the rows of the
+    # jobs before its own. The last block is then searched again on new data.
+    after = Segment(reset_cycles=4)
+    after.ctu_row(9, 15, junk)
+    for block in range(16):
+        for row in range(1, 16, 2):
+            after.ctu_row(block, row, junk)
+    order = [9] + [block for block in range(16) if block != 9]
+    chosen = {}
+    for block in order:
+        chosen[block] = loaded.randrange(len(blocks))
+        after.fill_block(block, blocks[chosen[block]])
+    for j, block in enumerate(reversed(order)):
+        after.fill_window(j % 8, images[loaded.randrange(len(images))])
+        after.job(j % 8, block, True, True, tuple(loaded.randint(-3, 3) for _ in range(4)))
+    after.fill_block(order[-1], blocks[(chosen[order[-1]] + 3) % len(blocks)])
+    after.fill_window(0, images[loaded.randrange(len(images))])
+    after.job(0, order[-1], True, True, (0, 2, -2, 1))
+    return [stalled, busy, toggling, waiting, partial, after, clean, last]
+
+
+def reset_sweep(pools):
+    rng = random.Random(21)
+    images = [pair for _, pair in scene_pairs(pools)] + pools.randoms
+    blocks = [block for block, _ in scene_pairs(pools)] + pools.random_blocks[:4]
+    segments = []
+    state = {"count": 0, "last": None}
+
+    def predictors():
+        return tuple(rng.randint(-3, 3) for _ in range(4))
+
+    # each segment starts on the slot and block that the aborted job of the
+    # segment before used, with other data, so a refill lost to reset shows
+    def sweep_segment(delay, jobs, first_gate):
+        segment = Segment(reset_cycles=4, abort_gate=1, abort_delay=delay)
+        base = state["count"]
+        state["count"] += jobs - 1
+        chosen = []
+        for j in range(jobs):
+            choices = [i for i in range(len(images)) if i != state["last"] and i not in chosen]
+            chosen.append(rng.choice(choices))
+        state["last"] = chosen[-1]
+        for j in range(jobs):
+            segment.fill_window((base + j) % 8, images[chosen[j]])
+            segment.fill_block((base + j) % 16, blocks[chosen[j]])
+        segment.job(base % 8, base % 16, True, True, predictors())
+        segment.config(rng.choice([60, 300, 1500]), rng.choice([2, 3, 8]), rng.choice([2, 5, 8]))
+        for j in range(1, jobs):
+            segment.job((base + j) % 8, (base + j) % 16, True, True, predictors(), gate=first_gate)
+        return segment
+
+    # every cycle from the second job's command to its result
+    for delay in range(116):
+        segments.append(sweep_segment(delay, 2, 1))
+
+    # the same with fills for free slots and blocks alongside, which stall the search
+    for delay in range(0, 116, 3):
+        segment = sweep_segment(delay, 2, 1)
+        spare = state["count"] + 1
+        segment.fill_window(spare % 8, images[rng.randrange(len(images))], gate=1, gap=(delay * 5) % 40)
+        segment.fill_block(spare % 16, blocks[rng.randrange(len(blocks))], gate=1, gap=(delay * 7) % 50)
+        segments.append(segment)
+
+    # res_ready low after the first result, so two results fill the result
+    # registers and the fourth job is frozen at its start
+    for delay in range(0, 240, 7):
+        segment = sweep_segment(delay, 4, 0)
+        segment.ready_low(1, 0, 2000)
+        segments.append(segment)
+
+    last = Segment(reset_cycles=4)
+    for j in range(2):
+        index = rng.randrange(len(images))
+        last.fill_window(j, images[index])
+        last.fill_block(j, blocks[index])
+        last.job(j, j, True, True, predictors())
+    segments.append(last)
+    return segments
 
 
 def res_ready(pools):
@@ -815,6 +931,7 @@ CASE_BUILDERS = {
     "config": configuration,
     "commands": commands,
     "reset": resets,
+    "resetsweep": reset_sweep,
     "resready": res_ready,
     "random": random_traffic,
 }

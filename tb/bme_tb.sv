@@ -4,11 +4,13 @@ module bme_tb;
   localparam int FILL_DEPTH = 2048;
   localparam int RESULT_DEPTH = 1024;
   localparam int READY_DEPTH = 512;
-  localparam int SEGMENT_DEPTH = 16;
+  localparam int SEGMENT_DEPTH = 256;
+  localparam int SEGMENT_END = 'hff;
   localparam int WINDOW_POOL_ROWS = 64 * 64;
   localparam int BLOCK_POOL_ROWS = 16 * 64;
   localparam int NONE = 'hffff;
   localparam int WATCHDOG_CYCLES = 3000;
+  localparam int WAIT_ROOM = 4;
   localparam int CYCLE_LIMIT = 400000;
   localparam int TAIL_CYCLES = 200;
   localparam int SEARCH_LIMIT = 110;
@@ -73,11 +75,11 @@ module bme_tb;
   );
 
   // case tables
-  logic [99:0] command_table [COMMAND_DEPTH];
-  logic [95:0] reference_table [FILL_DEPTH];
-  logic [95:0] ctu_table [FILL_DEPTH];
-  logic [127:0] result_table [RESULT_DEPTH];
-  logic [63:0] ready_table [READY_DEPTH];
+  logic [103:0] command_table [COMMAND_DEPTH];
+  logic [99:0] reference_table [FILL_DEPTH];
+  logic [99:0] ctu_table [FILL_DEPTH];
+  logic [131:0] result_table [RESULT_DEPTH];
+  logic [67:0] ready_table [READY_DEPTH];
   logic [143:0] segment_table [SEGMENT_DEPTH];
   logic [255:0] window_pool [WINDOW_POOL_ROWS];
   logic [127:0] block_pool [BLOCK_POOL_ROWS];
@@ -130,6 +132,8 @@ module bme_tb;
   int ctu_block_result;
   int reference_block_edge;
   int ctu_block_edge;
+  int reference_behind;
+  int ctu_behind;
   string reference_block_row;
   string ctu_block_row;
 
@@ -178,13 +182,13 @@ module bme_tb;
 
   function automatic int entry_segment(int stream, int index);
     case (stream)
-      STREAM_COMMAND: return int'(command_table[index][99:96]);
-      STREAM_REFERENCE: return int'(reference_table[index][95:92]);
-      default: return int'(ctu_table[index][95:92]);
+      STREAM_COMMAND: return int'(command_table[index][103:96]);
+      STREAM_REFERENCE: return int'(reference_table[index][99:92]);
+      default: return int'(ctu_table[index][99:92]);
     endcase
   endfunction
 
-  function automatic logic [95:0] fill_entry(int stream, int index);
+  function automatic logic [99:0] fill_entry(int stream, int index);
     return stream == STREAM_REFERENCE ? reference_table[index] : ctu_table[index];
   endfunction
 
@@ -201,7 +205,7 @@ module bme_tb;
   endfunction
 
   function automatic int entry_beats(int stream, int index);
-    logic [95:0] entry;
+    logic [99:0] entry;
     if (stream == STREAM_COMMAND)
       return 1;
     entry = fill_entry(stream, index);
@@ -213,7 +217,7 @@ module bme_tb;
   function automatic int first_index(int stream, int wanted);
     int index;
     index = 0;
-    while (entry_segment(stream, index) != 15 && entry_segment(stream, index) != wanted)
+    while (entry_segment(stream, index) != SEGMENT_END && entry_segment(stream, index) != wanted)
       index++;
     return index;
   endfunction
@@ -230,7 +234,7 @@ module bme_tb;
 
   // reference beat b of entry: address and data
   task automatic reference_beat(int index, int beat, output logic [8:0] address, output logic [255:0] data);
-    logic [95:0] entry;
+    logic [99:0] entry;
     int image;
     int list;
     int row;
@@ -255,7 +259,7 @@ module bme_tb;
   endtask
 
   task automatic ctu_beat(int index, int beat, output logic [7:0] address, output logic [127:0] data);
-    logic [95:0] entry;
+    logic [99:0] entry;
     int row;
     entry = ctu_table[index];
     row = entry[91:88] == 0 ? int'(entry[19:16]) : beat;
@@ -400,7 +404,7 @@ module bme_tb;
   task automatic start_segment();
     segment++;
     result_base = 0;
-    while (result_table[result_base][127:124] != 4'hf && int'(result_table[result_base][127:124]) != segment)
+    while (result_table[result_base][131:124] != 8'hff && int'(result_table[result_base][131:124]) != segment)
       result_base++;
     result_total = segment_field(39, 24);
     results_seen = 0;
@@ -435,7 +439,7 @@ module bme_tb;
     ready_mode = ready_override >= 0 ? ready_override : segment_field(103, 100);
     ready_base = 1'b1;
     ready_index = 0;
-    while (ready_table[ready_index][63:60] != 4'hf && int'(ready_table[ready_index][63:60]) != segment)
+    while (ready_table[ready_index][67:60] != 8'hff && int'(ready_table[ready_index][67:60]) != segment)
       ready_index++;
     ready_stage = 0;
     ready_count = 0;
@@ -509,7 +513,7 @@ module bme_tb;
   // res_ready
 
   task automatic drive_ready();
-    logic [63:0] window;
+    logic [67:0] window;
     bit low;
     case (ready_mode)
       READY_TOGGLE: ready_base = !ready_base;
@@ -519,7 +523,7 @@ module bme_tb;
     low = 1'b0;
     window = ready_table[ready_index];
     if (phase == PHASE_RUN || holding) begin
-      if (window[63:60] != 4'hf && int'(window[63:60]) == segment) begin
+      if (window[67:60] != 8'hff && int'(window[67:60]) == segment) begin
         case (ready_stage)
           0: begin
             if (results_seen >= int'(window[47:32])) begin
@@ -712,7 +716,7 @@ module bme_tb;
   endtask
 
   task automatic measure_search(int number);
-    logic [127:0] entry;
+    logic [131:0] entry;
     int able;
     int rise;
     int elapsed;
@@ -761,16 +765,21 @@ module bme_tb;
     last_result_edge = cycle;
   endtask
 
-  // a row or pair that must wait for a slot or block release holds the
-  // fill's ready low from the second edge after it until that result has
-  // been transferred; one more row may be taken at the first edge
+  // while a row or pair waits for a slot or block release, at most
+  // WAIT_ROOM more rows are accepted behind it until the result is returned
   task automatic check_waiting_fills(bit reference_fire, bit ctu_fire);
-    if (reference_fire && reference_block_result != NONE && cycle > reference_block_edge + 1)
-      fail($sformatf("reference row %h accepted while row %s, accepted at cycle %0d, waits for result %0d",
-                     ref_fill_addr, reference_block_row, reference_block_edge, reference_block_result));
-    if (ctu_fire && ctu_block_result != NONE && cycle > ctu_block_edge + 1)
-      fail($sformatf("ctu row %h accepted while pair %s, accepted at cycle %0d, waits for result %0d",
-                     ctu_fill_addr, ctu_block_row, ctu_block_edge, ctu_block_result));
+    if (reference_fire && reference_block_result != NONE) begin
+      reference_behind++;
+      if (reference_behind > WAIT_ROOM)
+        fail($sformatf("reference row %h is row %0d accepted behind row %s, accepted at cycle %0d, which waits for result %0d",
+                       ref_fill_addr, reference_behind, reference_block_row, reference_block_edge, reference_block_result));
+    end
+    if (ctu_fire && ctu_block_result != NONE) begin
+      ctu_behind++;
+      if (ctu_behind > WAIT_ROOM)
+        fail($sformatf("ctu row %h is row %0d accepted behind pair %s, accepted at cycle %0d, which waits for result %0d",
+                       ctu_fill_addr, ctu_behind, ctu_block_row, ctu_block_edge, ctu_block_result));
+    end
   endtask
 
   task automatic release_waiting_fills();
@@ -783,7 +792,7 @@ module bme_tb;
   task automatic note_transfer(int stream);
     int index;
     int wait_for;
-    logic [95:0] entry;
+    logic [99:0] entry;
     stream_fired[stream] = 1'b1;
     first_pending[stream] = 1'b0;
     if (stream_filler[stream] || holding || phase != PHASE_RUN)
@@ -803,11 +812,13 @@ module bme_tb;
     if (stream == STREAM_REFERENCE && reference_block_result == NONE) begin
       reference_block_result = wait_for;
       reference_block_edge = cycle;
+      reference_behind = 0;
       reference_block_row = $sformatf("%h (slot %0d list %0d row %0d)", ref_fill_addr, ref_fill_addr[8:6],
                                       ref_fill_addr[5], ref_fill_addr[4:0]);
     end else if (stream == STREAM_CTU && ctu_fill_addr[0] && ctu_block_result == NONE) begin
       ctu_block_result = wait_for;
       ctu_block_edge = cycle;
+      ctu_behind = 0;
       ctu_block_row = $sformatf("%h (block %0d row %0d)", ctu_fill_addr, ctu_fill_addr[7:4], ctu_fill_addr[3:0]);
     end
   endtask
