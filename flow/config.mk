@@ -47,16 +47,17 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export BME_CTU_INSET = 4.32
 export BME_CTU_CHANNEL = 8
-export BME_BANK_CHANNEL = 26
+export BME_BANK_CHANNEL = 28
 export POST_FLOORPLAN_TCL = $(BME_FLOW)/floorplan.tcl
 export BME_SCAN_EXCLUDE = reset_sync/*
 export MACRO_PLACEMENT_TCL = $(BME_FLOW)/macros.tcl
 export PDN_TCL = $(BME_FLOW)/pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.50
+export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BME_FLOW)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(BME_FLOW)/pins.tcl
+export POST_DETAIL_PLACE_TCL = $(BME_FLOW)/place_post.tcl
 export BME_SCAN_CHAINS = 16
 
 # clock tree
@@ -65,6 +66,7 @@ export PRE_CTS_TCL = $(BME_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(BME_FLOW)/cts_post.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export BME_SRAM_LEAD_PS = 75
+export BME_SRAM_TAP_UM = 40
 
 # repair
 export HOLD_SLACK_MARGIN = 15

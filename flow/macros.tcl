@@ -56,14 +56,13 @@ foreach bank $banks {
   place_macro -macro_name $name -location [list [microns $x] [microns $y]] -orientation [lindex $orientations $index]
 }
 
-# The placer leaves the channels to the pin wiring, while repair and hold buffers may
-# still use them.
+# The placer keeps logic out of the bank rows, so that the read data leaves the channels
+# straight into the middle band instead of running over the banks to cells between
+# them. Repair and hold buffers may still go there.
 foreach y [list $north_y $south_y] {
-  foreach pair {0 2} {
-    set left [expr {[lindex $columns $pair] + $bank_width + $halo}]
-    set right [expr {[lindex $columns [expr {$pair + 1}]] - $halo}]
-    set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($y * $dbu)}] \
-      [expr {round($right * $dbu)}] [expr {round(($y + $bank_height) * $dbu)}]]
-    $blockage setSoft
-  }
+  set left [expr {[lindex $columns 0] - $halo}]
+  set right [expr {[lindex $columns 3] + $bank_width + $halo}]
+  set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($y * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round(($y + $bank_height) * $dbu)}]]
+  $blockage setSoft
 }

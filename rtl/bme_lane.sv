@@ -20,13 +20,27 @@ module bme_lane #(
 
   localparam int ROWS = SAMPLES_PER_CYCLE / 8;
   localparam int VIEW = 17;
-  localparam int SUM_WIDTH = (SAMPLES_PER_CYCLE > 8) ? 12 : 11;
+
+  // full adders across three words, as {carry, sum}; no sum of 16 samples exceeds 12 bits
+  function automatic logic [23:0] compress(input logic [11:0] a, input logic [11:0] b, input logic [11:0] c);
+    logic [10:0] majority;
+    majority = (a[10:0] & b[10:0]) | (a[10:0] & c[10:0]) | (b[10:0] & c[10:0]);
+    compress = {majority, 1'b0, a ^ b ^ c};
+  endfunction
 
   logic [7:0]           tested [SAMPLES_PER_CYCLE];
   logic [7:0]           difference [SAMPLES_PER_CYCLE];
   logic [7:0]           difference_q [SAMPLES_PER_CYCLE];
-  logic [SUM_WIDTH-1:0] sum;
-  logic [SUM_WIDTH-1:0] sum_q;
+  logic [11:0]          tree0 [16];
+  logic [11:0]          tree1 [11];
+  logic [11:0]          tree2 [8];
+  logic [11:0]          tree3 [6];
+  logic [11:0]          tree4 [4];
+  logic [11:0]          tree5 [3];
+  logic [11:0]          sum;
+  logic [11:0]          carry;
+  logic [11:0]          sum_q;
+  logic [11:0]          carry_q;
   logic [15:0]          base;
   logic                 stage1_clk;
   logic                 stage2_clk;
@@ -69,12 +83,31 @@ module bme_lane #(
     end
   end
 
-  // stage 2, adder tree
+  // stage 2, carry-save tree of 16 to 2, the carry is resolved in the accumulator
   always_comb begin
-    sum = '0;
-    for (int s = 0; s < SAMPLES_PER_CYCLE; s++) begin
-      sum = sum + SUM_WIDTH'(difference_q[s]);
+    for (int s = 0; s < 16; s++) begin
+      tree0[s] = (s < SAMPLES_PER_CYCLE) ? {4'b0000, difference_q[s % SAMPLES_PER_CYCLE]} : 12'd0;
     end
+    for (int g = 0; g < 5; g++) begin
+      {tree1[2*g + 1], tree1[2*g]} = compress(tree0[3*g], tree0[3*g + 1], tree0[3*g + 2]);
+    end
+    tree1[10] = tree0[15];
+    for (int g = 0; g < 3; g++) begin
+      {tree2[2*g + 1], tree2[2*g]} = compress(tree1[3*g], tree1[3*g + 1], tree1[3*g + 2]);
+    end
+    tree2[6] = tree1[9];
+    tree2[7] = tree1[10];
+    for (int g = 0; g < 2; g++) begin
+      {tree3[2*g + 1], tree3[2*g]} = compress(tree2[3*g], tree2[3*g + 1], tree2[3*g + 2]);
+    end
+    tree3[4] = tree2[6];
+    tree3[5] = tree2[7];
+    for (int g = 0; g < 2; g++) begin
+      {tree4[2*g + 1], tree4[2*g]} = compress(tree3[3*g], tree3[3*g + 1], tree3[3*g + 2]);
+    end
+    {tree5[1], tree5[0]} = compress(tree4[0], tree4[1], tree4[2]);
+    tree5[2] = tree4[3];
+    {carry, sum} = compress(tree5[0], tree5[1], tree5[2]);
   end
 
   bme_clock_gate stage2_gate (
@@ -86,6 +119,7 @@ module bme_lane #(
 
   always_ff @(posedge stage2_clk) begin
     sum_q <= sum;
+    carry_q <= carry;
   end
 
   // accumulator, preloaded with the rate term
@@ -100,7 +134,7 @@ module bme_lane #(
 
   always_ff @(posedge accumulate_clk) begin
     if (candidate_valid) begin
-      cost <= base + 16'(sum_q);
+      cost <= base + {4'b0000, sum_q} + {4'b0000, carry_q};
     end else begin
       cost <= 16'hffff;
     end

@@ -76,6 +76,10 @@ module bme_select (
   logic [11:0] lambda_q;
   logic [3:0]  hlimit_q;
   logic [3:0]  vlimit_q;
+  logic [14:0] multiple [8];
+  logic [14:0] lambda3_q;
+  logic [14:0] lambda5_q;
+  logic [14:0] lambda7_q;
 
   logic        vector_clk;
   logic [4:0]  tested_x;
@@ -135,7 +139,20 @@ module bme_select (
     lambda_q <= job_lambda;
     hlimit_q <= job_hlimit;
     vlimit_q <= job_vlimit;
+    lambda3_q <= {3'b000, job_lambda} + {2'b00, job_lambda, 1'b0};
+    lambda5_q <= {3'b000, job_lambda} + {1'b0, job_lambda, 2'b00};
+    lambda7_q <= {job_lambda, 3'b000} - {3'b000, job_lambda};
   end
+
+  // lambda times 0 to 7, the odd ones kept from the job start
+  assign multiple[0] = 15'd0;
+  assign multiple[1] = {3'b000, lambda_q};
+  assign multiple[2] = {2'b00, lambda_q, 1'b0};
+  assign multiple[3] = lambda3_q;
+  assign multiple[4] = {1'b0, lambda_q, 2'b00};
+  assign multiple[5] = lambda5_q;
+  assign multiple[6] = {lambda3_q[13:0], 1'b0};
+  assign multiple[7] = lambda7_q;
 
   // rate term pipeline, stage 1: candidate vectors, validity and differences
   assign tested_x = tested_list ? vector_l1_x : vector_l0_x;
@@ -209,7 +226,8 @@ module bme_select (
     end
   end
 
-  // stage 4: (lambda * bits) >> 4
+  // stage 4: (lambda * bits) >> 4 is lambda * high + ((lambda * low) >> 3), with
+  // half_bits = 8 * high + low, so two table entries and one add replace a multiplier
   bme_clock_gate preload_gate (
     .clk         (clk),
     .enable      ((~stall_q & bits_valid) | reset),
@@ -219,7 +237,7 @@ module bme_select (
 
   always_ff @(posedge preload_clk) begin
     for (int k = 0; k < 9; k++) begin
-      preload[16*k +: 16] <= 16'(18'(lambda_q * half_bits[k]) >> 3);
+      preload[16*k +: 16] <= {1'b0, multiple[half_bits[k][5:3]] + {3'b000, multiple[half_bits[k][2:0]][14:3]}};
     end
   end
 

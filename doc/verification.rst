@@ -1,0 +1,97 @@
+Verification
+============
+
+The reference model (model/bme_model.py) implements the search of the plan
+bit-exactly, together with the command word decoding and the CTU row pairing
+of the interface specification. model/make_cases.py writes the bench's inputs
+and expected results into tests/cases/ from fixed seeds. The self-checking
+testbench (tb/bme_tb.sv) drives the four interfaces with the timing each run
+selects, and compares every result word with the model's, in order and
+exactly once. It also checks the reset and ready rules of the interface
+specification and has a watchdog.
+
+Runs
+----
+
+==============  =============================================================
+run             covers
+==============  =============================================================
+workload        64 jobs over 32 blocks, two per block, fills alongside at
+                three rows in four cycles, ``res_ready`` high; prints
+                ``search_cycles`` and ``block_cycles``; the power workload
+stalls          fill bursts shifted by one cycle per job, so that loader
+                stalls land on every cycle of a read burst; result
+                back-pressure windows of every length from 0 to 329 cycles
+single          one job at a time with the command port idle; the next job's
+                slot or block still loading when a search ends
+reuse           back-to-back jobs on one slot and on one block, refill held
+                back, ``res_ready`` low during the first search
+reset           reset during a stall with a result waiting, in mid-traffic
+                with every valid high, at the minimum length, with slots and
+                blocks part-loaded, and a transfer in the first cycle after
+                reset
+resetsweep      a 4-cycle reset on every cycle of a search, with fills and
+                with both result registers full, each followed by a job on
+                fresh data
+resready        ``res_ready`` toggling every cycle, then at random
+fillwait        rows for a slot and a block in use behind rows for free ones
+config          configuration between queued jobs, lambda 0 to 4095, limits
+                0 to 15, predictors that move the result, ties
+commands        discarded head, predictor and reserved words, unused bits
+                set, CTU pairing rules
+random          random content, slots, releases, configuration and gaps on
+                every interface (seeds 1 and 2)
+==============  =============================================================
+
+All twelve runs pass on the RTL (``signoff run --only bench``) and take about
+one second of simulation together. The workload gives ``search_cycles`` 109
+and ``block_cycles`` 215. The search time depends on the fill rate, because
+forced fill writes stall the search: with a row offered every cycle the
+longest search measured 113 cycles, and with one row in two cycles 103. The
+workload offers three rows in four cycles, the lowest rate at which the
+engine and not the fill sets the block time.
+
+Coverage and mutants
+--------------------
+
+``signoff run --only coverage,mutants`` reached 100% of lines and branches,
+and caught 26 of 30 mutants over all modules and 19 of 20 in control logic.
+Five mutants survive:
+
+===========================================  ================================
+mutant                                       reading
+===========================================  ================================
+``bme_ctu_loader`` block pair count, reset   not caught by resets with every
+term inverted                                block part-loaded, resets with a
+                                             pair waiting, or 40 random
+                                             seeds; not yet explained
+lane 0 reset stuck at 0                      leftover lane contents are
+                                             always replaced before the next
+                                             job's first row reaches the
+                                             accumulator
+lane 4 accumulator gate on the inverted      moves the update by half a cycle
+clock edge                                   in zero-delay simulation only
+``setup_pending`` reset value                recomputes the same vector
+                                             differences
+rate pipeline ``difference_valid``           recomputes the same rate terms
+===========================================  ================================
+
+The last four look unobservable at the ports, but that was reasoned and not
+proved. The first is open.
+
+Own checks
+----------
+
+``make xcheck`` runs the design in Icarus Verilog from an all-unknown state
+and fails if a ready output or ``res_valid`` is unknown in any of 200 cycles
+after reset. ``make xcheck-bad`` runs it on a copy whose reset never acts, and
+passes only if the check fails there.
+
+The floorplan check (flow/check_floorplan.tcl) holds the placed database to
+the outline, utilization, keep-out, pin sides, macro orientations, scan chains
+and routing layers. tests/cases/floorplan_bad.tcl breaks a placed copy in
+memory, and ``make check-floorplan-bad`` passes only if the check reports
+every fault.
+
+Not run yet: gate-level simulation, equivalence, the scan shift simulation
+through every chain, and every layout and timing check of sign-off.

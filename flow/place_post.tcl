@@ -1,0 +1,2 @@
+# cells added by placement repair join the supply nets
+global_connect
