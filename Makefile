@@ -41,16 +41,28 @@ signoff:
 
 include flow/flow.mk
 
-# ci: the checks that every landing runs, one line each, then a count
-CI_STEPS := ci-model ci-signoff ci-xcheck ci-flow ci-early
+# ci: the checks that every landing runs, one line each, then a count. The
+# functional checks run beside the flow, which takes most of the time.
+CI_CHECKS := ci-model ci-signoff ci-xcheck
+CI_FLOW := ci-flow ci-early
 
 ci:
-	@mkdir -p $(BUILD)
-	@passed=0; failed=0; for step in $(CI_STEPS); do \
-		if $(MAKE) --no-print-directory $$step >$(BUILD)/$$step.log 2>&1; then \
+	@mkdir -p $(BUILD)/ci
+	@for step in $(CI_CHECKS); do \
+		if $(MAKE) --no-print-directory $$step NUM_CORES=4 >$(BUILD)/ci/$$step.log 2>&1; then echo pass >$(BUILD)/ci/$$step.result; \
+		else echo fail >$(BUILD)/ci/$$step.result; fi; \
+	done & \
+	for step in $(CI_FLOW); do \
+		if $(MAKE) --no-print-directory $$step >$(BUILD)/ci/$$step.log 2>&1; then echo pass >$(BUILD)/ci/$$step.result; \
+		else echo fail >$(BUILD)/ci/$$step.result; fi; \
+	done; \
+	wait; \
+	passed=0; failed=0; \
+	for step in $(CI_CHECKS) $(CI_FLOW); do \
+		if [ "$$(cat $(BUILD)/ci/$$step.result 2>/dev/null)" = pass ]; then \
 			echo "PASS $$step"; passed=$$((passed + 1)); \
 		else \
-			echo "FAIL $$step"; tail -20 $(BUILD)/$$step.log; failed=$$((failed + 1)); \
+			echo "FAIL $$step"; tail -25 $(BUILD)/ci/$$step.log; failed=$$((failed + 1)); \
 		fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed = 0 ]

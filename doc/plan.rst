@@ -211,3 +211,65 @@ chains invert. 16 chains are stitched by location from ``scan_in`` on the
 west edge to ``scan_out`` on the east edge, with ``scan_en`` as the test enable
 of every clock gate. The two synchronizer flops are left out of the chains.
 In ``shift`` the tester holds ``rst_n`` high.
+
+Size
+----
+
+The first synthesis at ``SAMPLES_PER_CYCLE`` = 16 gave 70,062 cells (run P1),
+against the 50,000 first estimated. The shuffle takes 24,140 of them, because
+its column shift runs over all 32 pixels of six rows before the phase
+selection, and the nine lanes take 2,535 each. Setting the parameter to 8
+would come nearer to 50,000 but would lengthen a search to about 150 cycles,
+past the 110 that the block budget allows, so the parameter stays at 16 and
+the planned size is 70,000 cells.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.5:1, wide east-west. After the scan swap the
+standard cells take 9,105 um2 and the macros 13,853 um2 (eight banks of
+33.25 x 46.8 um and the CTU memory of 16.72 x 84 um). At 52% of the core less
+the 20 x 20 um keep-out, the core is 44,551 um2, 258.606 x 172.26 um, and the
+die is 262.926 x 176.58 um with a 2.16 um margin.
+
+The L0 banks stand in a row along the north edge of the core and the L1 banks
+along the south edge, in pairs whose pin edges face a shared channel. The
+macros' pins all lie on their west edge in M4, with the read data in the
+lowest quarter, so the north pairs are placed MY and R0, and the south pairs
+R180 and MX. The read pins of every bank then lie next to the middle band,
+which is 172.26 - 2 x 46.8 = 78.7 um high. The CTU memory is taller than the
+band, so it stands 4.32 um from the west edge of the core, west of both bank
+rows, with its pins toward the shuffle. The bank columns start 8 um east of
+it and end west of the keep-out. Each pair's channel is 28 um wide, enough for
+the 512 read and 256 write nets of a pair to turn into the band, and the
+remaining width lies between the pairs. Soft blockages keep placed cells out
+of the channels, which hold buffers and routing only.
+
+The command port and the loaders lie between the west pins and the banks, the
+shuffle under the bank pairs, and the lanes and select run east toward the
+result pins. The keep-out at the north-east corner is a placement and routing
+blockage.
+
+Power
+-----
+
+Standard cells use M1 and M2 rails, which rise to M5 straps. The main grid is
+on M8 and M9, where the block's supply pins are, and M6 and M7 stay free for
+signals. Each macro's M4 supply bars join M5 straps over it. The static drop
+is held to 3% per rail, with 2.0 mW for each bank and 1.5 mW for the CTU
+memory added to their Liberty power (estimates, because the memory models are
+abstract). The feed points for the drop analysis are the block's M9 pins; a
+pitch that matches the SoC's bumps has not been chosen yet.
+
+Clock gating on the stall and on idle stages is the main dynamic power
+measure. Following the guarded evaluation idea in Dynamic Power Reduction of
+FPGA-based Reconfigurable Computers using Precomputation (section 2), the
+lane operand registers hold their value on stalled cycles and in lanes whose
+candidate is invalid, and the two idle banks of the held list are not read.
+
+Verification
+------------
+
+The reference model and the self-checking testbench are described in the
+verification notes (doc/verification.rst), and the review findings with the
+runs that cover them in doc/design_review.rst.

@@ -21,7 +21,7 @@ module bme_lane #(
   localparam int ROWS = SAMPLES_PER_CYCLE / 8;
   localparam int VIEW = 17;
 
-  // full adders across three words, as {carry, sum}; no sum of 16 samples exceeds 12 bits
+  // full adders across three words, returned as {carry, sum}
   function automatic logic [23:0] compress(input logic [11:0] a, input logic [11:0] b, input logic [11:0] c);
     logic [10:0] majority;
     majority = (a[10:0] & b[10:0]) | (a[10:0] & c[10:0]) | (b[10:0] & c[10:0]);
@@ -83,7 +83,9 @@ module bme_lane #(
     end
   end
 
-  // stage 2, carry-save tree of 16 to 2, the carry is resolved in the accumulator
+  // stage 2, carry-save tree of 16 to 2
+  // The carry word is added in the accumulator to keep this stage free of a carry
+  // chain. A sum of 16 samples fits 12 bits, so the top carry is dropped.
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       tree0[s] = (s < SAMPLES_PER_CYCLE) ? {4'b0000, difference_q[s % SAMPLES_PER_CYCLE]} : 12'd0;

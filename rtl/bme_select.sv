@@ -226,8 +226,9 @@ module bme_select (
     end
   end
 
-  // stage 4: (lambda * bits) >> 4 is lambda * high + ((lambda * low) >> 3), with
-  // half_bits = 8 * high + low, so two table entries and one add replace a multiplier
+  // stage 4: rate term from the lambda table
+  // With half_bits = 8 * high + low, (lambda * bits) >> 4 equals lambda * high +
+  // ((lambda * low) >> 3), so two table entries and one add replace a multiplier.
   bme_clock_gate preload_gate (
     .clk         (clk),
     .enable      ((~stall_q & bits_valid) | reset),

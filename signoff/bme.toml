@@ -46,3 +46,11 @@ reason = "the tester holds rst_n high during scan shift"
 [power]
 mode = "func"
 workload = "test=workload"
+
+# scan ports carry no traffic in the functional mode; half a cycle keeps the
+# first and last flop of each chain timed
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
