@@ -22,8 +22,8 @@ GDS and the full `signoff run` are still open.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| search length | 110 cycles or fewer | 109 | bench `+test=workload`, P1 |
-| block time, two pairs | 256 cycles or fewer | 215 | bench `+test=workload`, P1 |
+| search length | 110 cycles or fewer | 109 | bench `+test=workload`, signoff on b66cc5d |
+| block time, two pairs | 256 cycles or fewer | 215 | bench `+test=workload`, signoff on b66cc5d |
 | clock, SS 0.63 V 100 C | 1,000 ps | worst slack +33 ps after placement, ideal clock | P1 |
 | cells | about 50,000 (plan) | 70,062 at first synthesis | P1 |
 | utilization | 52% | 52% at floorplan | P1 |
@@ -32,8 +32,19 @@ GDS and the full `signoff run` are still open.
 | coverage | 90% lines and branches | 100% | signoff `--only coverage` |
 | skew, gated share, SLVT share, IR drop | 80 ps, 85%, 25%, 3% | not measured yet | |
 
-The figures come from commit given in runs/README.md, and run P1 is described
-in runs/P1_first_placement.rst.
+The placement figures come from run P1, with the RTL of commit d402d6e
+(unchanged since) and the flow scripts as they stood just before b66cc5d,
+whose bank channel was 26 um instead of 28. Run P1 is described in
+runs/P1_first_placement.rst, and every run is listed in runs/README.md. The bench, coverage and mutant figures are from
+`signoff run --only lock,design,bench,coverage,mutants` on b66cc5d.
+
+## Closed
+
+* Specification, reference model, RTL of every unit at full size, and the
+  self-checking bench of twelve runs, which passes on the RTL.
+* Coverage and mutant bars, and `signoff --early` on the placed database
+  (lock, placement, exceptions, constrained and sdc in both modes).
+* Placement at 1.0 GHz at SS with ideal clocks on the designed floorplan.
 
 ## Open
 
@@ -42,6 +53,11 @@ in runs/P1_first_placement.rst.
 * The planned size of 50,000 cells is corrected to 70,000 in the plan, because
   `SAMPLES_PER_CYCLE` = 8, the only way nearer, would break the 110-cycle search.
 * Five mutants survive, each recorded in doc/verification.rst.
+* The memory clock lead of the clock tree step (run C1), the feed points for
+  the IR-drop analysis, the scan shift simulation and the skew, gated share and
+  SLVT share scripts.
+* The CI run takes about 30 minutes, over its 20-minute aim, because the flow
+  to global placement alone takes about 26.
 
 ## Tools
 
