@@ -56,6 +56,10 @@ runs/P1_first_placement.rst, and every run is listed in runs/README.md. The benc
 * The memory clock lead of the clock tree step (run C1), the feed points for
   the IR-drop analysis, the scan shift simulation and the skew, gated share and
   SLVT share scripts.
+* During scan shift the memory clock gates open through scan_en while the
+  memory enables are not masked by it, so memory contents may change in shift.
+* The loaders, command port and result port have no explicit clock gates and
+  rely on synthesis to infer them; the 85% gated-flop share is not measured.
 * The CI run takes about 30 minutes, over its 20-minute aim, because the flow
   to global placement alone takes about 26.
 
