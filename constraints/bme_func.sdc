@@ -51,8 +51,9 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
-# reset
-set_input_delay {*}$outside 0 [get_ports rst_n]
+# The reset input counts from the clock edge, not from the tree, so that its bound
+# below covers only the wire to the synchronizer.
+set_input_delay 0 -clock clk [get_ports rst_n]
 
 # rst_n is asynchronous and enters only the first synchronizer stage, so it gets a
 # bound instead of a budget

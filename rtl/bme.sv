@@ -67,7 +67,7 @@ module bme #(
   logic                            free_block_valid;
   logic [3:0]                      free_block;
 
-  logic                            stall_next;
+  logic                            read_stall;
   logic                            stall_q;
   logic                            tested_list;
   logic                            phase;
@@ -218,7 +218,7 @@ module bme #(
     .ref_force_write      (ref_force_write),
     .ctu_force_write      (ctu_force_write),
     .result_full          (result_full),
-    .stall_next           (stall_next),
+    .read_stall           (read_stall),
     .stall_q              (stall_q),
     .update               (update),
     .winner               (winner),
@@ -254,7 +254,7 @@ module bme #(
     .clk             (clk),
     .reset           (reset),
     .scan_en         (scan_en),
-    .stall_next      (stall_next),
+    .read_stall      (read_stall),
     .request_load    (request_load),
     .request_read    (bank_read),
     .request_address (bank_address),
@@ -273,7 +273,7 @@ module bme #(
     .clk             (clk),
     .reset           (reset),
     .scan_en         (scan_en),
-    .stall_next      (stall_next),
+    .read_stall      (read_stall),
     .request_load    (request_load),
     .request_read    (ctu_read),
     .request_address (ctu_address),

@@ -2,7 +2,7 @@ module bme_ctu_buffer (
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
-  input  logic         stall_next,
+  input  logic         read_stall,
   input  logic         request_load,
   input  logic         request_read,
   input  logic [7:0]   request_address,
@@ -43,7 +43,7 @@ module bme_ctu_buffer (
   end
 
   // read first, the loader takes a free cycle
-  assign read_now = read_q & ~stall_next;
+  assign read_now = read_q & ~read_stall;
   assign write_now = write_valid & ~read_now;
   assign write_grant = write_now;
 

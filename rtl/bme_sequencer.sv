@@ -18,7 +18,7 @@ module bme_sequencer #(
   input  logic        ref_force_write,
   input  logic        ctu_force_write,
   input  logic        result_full,
-  output logic        stall_next,
+  output logic        read_stall,
   output logic        stall_q,
 
   input  logic        update,
@@ -74,6 +74,7 @@ module bme_sequencer #(
   logic [2:0]  iteration_q;
   logic        last_iteration;
   logic        runnable;
+  logic        stall_next;
   logic        next_load;
   logic        performed;
   logic        more;
@@ -123,8 +124,11 @@ module bme_sequencer #(
   assign job_pop = ~busy_q & runnable & ~reset;
 
   // An idle engine stalls only once its search has drained, so a job that is
-  // not runnable never holds back the result of the one in flight.
-  assign stall_next = ref_force_write | ctu_force_write | result_full | (~busy_q & ~runnable);
+  // not runnable never holds back the result of the one in flight. A pending
+  // read implies a search in flight, where the idle term is zero, so read issue
+  // and the bank enables take only the loader and result sources.
+  assign read_stall = ref_force_write | ctu_force_write | result_full;
+  assign stall_next = read_stall | (~busy_q & ~runnable);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -180,7 +184,7 @@ module bme_sequencer #(
   end
 
   // read issue
-  assign performed = pending_q & ~stall_next;
+  assign performed = pending_q & ~read_stall;
   assign more = pair_q != LAST_PAIR;
   assign request_load = job_pop | next_load | performed;
   assign follow_tested_row = tested_row_q + 5'(ROWS);

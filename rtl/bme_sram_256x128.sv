@@ -9,6 +9,11 @@ module bme_sram_256x128 (
 );
 
   logic memory_clk;
+  logic memory_enable;
+
+  // The test enable opens the clock gate during scan shift, so the macro's own
+  // enable is held low then: shifting leaves the memory contents as they were.
+  assign memory_enable = enable & ~test_enable;
 
   // the macro draws energy on every clock edge, so its clock runs only with ce
   bme_clock_gate gate (
@@ -20,7 +25,7 @@ module bme_sram_256x128 (
 
   fakeram_256x128 memory (
     .clk     (memory_clk),
-    .ce_in   (enable),
+    .ce_in   (memory_enable),
     .we_in   (write),
     .addr_in (address),
     .wd_in   (write_data),

@@ -4,7 +4,7 @@ module bme_window_banks #(
   input  logic                            clk,
   input  logic                            reset,
   input  logic                            scan_en,
-  input  logic                            stall_next,
+  input  logic                            read_stall,
   input  logic                            request_load,
   input  logic [7:0]                      request_read,
   input  logic [47:0]                     request_address,
@@ -55,7 +55,7 @@ module bme_window_banks #(
   // the shuffle freezes one cycle later and would miss its row pair.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      read_now[i] = read_q[i] & ~stall_next;
+      read_now[i] = read_q[i] & ~read_stall;
       write_now[i] = write_valid & ({write_list, write_bank} == 3'(i)) & ~read_now[i];
     end
   end
