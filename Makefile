@@ -35,11 +35,23 @@ bench: $(BUILD)/bench/Vbme_tb
 		[ "$$last" = "BENCH PASS" ] || fail=1; \
 	done; exit $$fail
 
-# sign-off
-signoff:
-	signoff run signoff/bme.toml -j $(NUM_CORES)
+# sign-off: the command's verdict on the finished layout, then the project's own
+# checks, each on one line; a miss of either fails the target
+OWN_CHECKS := xcheck scan-sim own-checks views-check
+
+signoff: finish views
+	@mkdir -p $(BUILD)/own
+	signoff run signoff/bme.toml -j $(NUM_CORES); verdict=$$?; \
+	failed=0; for check in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check >$(BUILD)/own/$$check.log 2>&1; then echo "PASS $$check"; \
+		else echo "FAIL $$check (see $(BUILD)/own/$$check.log)"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "own checks: $$failed failed"; [ $$verdict = 0 ] && [ $$failed = 0 ]
 
 include flow/flow.mk
+include flow/views/views.mk
+include flow/checks/checks.mk
+include tests/scan/scan.mk
 
 # ci: the checks that every landing runs, one line each, then a count. The
 # functional checks run beside the flow, which takes most of the time.

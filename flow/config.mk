@@ -54,7 +54,7 @@ export MACRO_PLACEMENT_TCL = $(BME_FLOW)/macros.tcl
 export PDN_TCL = $(BME_FLOW)/pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BME_FLOW)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(BME_FLOW)/pins.tcl
 export POST_DETAIL_PLACE_TCL = $(BME_FLOW)/place_post.tcl
@@ -65,8 +65,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(BME_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(BME_FLOW)/cts_post.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export BME_SRAM_LEAD_PS = 75
-export BME_SRAM_TAP_UM = 40
+export BME_SRAM_LEAD_PS = 50
 
 # repair
 export HOLD_SLACK_MARGIN = 15
@@ -75,4 +74,5 @@ export SETUP_SLACK_MARGIN = 0
 # routing and final report
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(BME_FLOW)/route_pre.tcl
 export PRE_FINAL_REPORT_TCL = $(BME_FLOW)/final_pre.tcl

@@ -1,10 +1,11 @@
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+source $::env(BME_SDC)
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
 report_worst_slack -max
 
+# latest arrival over the loaded corners, which is the slow one
 proc clock_arrival {pin} {
   set latest 0.0
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
@@ -15,79 +16,85 @@ proc clock_arrival {pin} {
   return [sta::time_sta_ui $latest]
 }
 
-# Each SRAM clock must lead the registers that drive the SRAM's inputs by
-# BME_SRAM_LEAD_PS at the slow corner. That leaves at least 40 ps at the fast corner,
-# enough for the SRAMs' 50 ps hold without a buffer on every input. The SRAM's clock
-# gate moves to the output nearby of an ungated tree buffer whose arrival comes
-# nearest to that.
-set tree_outputs {}
-set nets [list [[$block findBTerm clk] getNet]]
-while {[llength $nets]} {
-  set nets [lassign $nets net]
-  foreach term [$net getITerms] {
-    set inst [$term getInst]
-    if {[$term isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      set output [$inst findITerm Y]
-      if {[$output getNet] eq "NULL"} {
-        continue
-      }
-      lappend tree_outputs [get_pins [$inst getName]/Y]
-      lappend nets [$output getNet]
-    }
+proc earliest_arrival {pins} {
+  set earliest 1e9
+  foreach pin $pins {
+    set earliest [expr {min($earliest, [clock_arrival $pin])}]
   }
+  return $earliest
 }
-# The tree builder removes a gated clock net that has lost its only sink, so the
-# net is made again on the gate's output where it is gone.
-foreach {name net_name gate_name} $::sram_clocks {
-  set macro [get_cells $name]
+
+proc tree_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return NULL
+}
+
+# Each SRAM's clock gate moves up the tree to the first buffer whose output leads
+# the earliest register that drives the SRAM's pins by BME_SRAM_LEAD_PS plus the
+# gate's own delay, at the slow corner. The lead shrinks to about 60% at the fast
+# corner, where the SRAMs' input hold is measured, so it also saves hold buffers.
+set moves {}
+foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
   set clock_pin [get_pins -of_objects $macro -filter "lib_pin_name == clk"]
-  set gate [$block findInst $gate_name]
-  set net [[$gate findITerm GCLK] getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $net_name]
-    [$gate findITerm GCLK] connect $net
+  set gate [tree_driver [[sta::sta_to_db_pin $clock_pin] getNet]]
+  set gate_clock [$gate findITerm CLK]
+  set inputs [get_pins -of_objects $macro -filter "direction == input && lib_pin_name != clk"]
+  set registers {}
+  foreach cell [get_fanin -to $inputs -flat -startpoints_only -only_cells] {
+    if {[string match {*DFF*} [get_property $cell ref_name]] || [string match {SDFH*} [get_property $cell ref_name]]} {
+      lappend registers [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    }
   }
-  [sta::sta_to_db_pin $clock_pin] connect $net
-
-  set registers [get_fanin -flat -startpoints_only -to [get_pins -of_objects $macro -filter "direction == input && lib_pin_name != clk"]]
-  set sum 0.0
-  foreach register $registers {
-    set sum [expr {$sum + [clock_arrival $register]}]
+  if {![llength $registers]} {
+    error "cts: no register drives [get_full_name $macro]"
   }
-  set registers_at [expr {$sum / [llength $registers]}]
-
-  set gate_input [$gate findITerm CLK]
+  set earliest [earliest_arrival $registers]
   set through [expr {[clock_arrival $clock_pin] - [clock_arrival [get_pins [$gate getName]/CLK]]}]
-  set wanted [expr {$registers_at - $::env(BME_SRAM_LEAD_PS) - $through}]
 
-  # Only buffers within BME_SRAM_TAP_UM of the gate are taken, because a longer
-  # clock wire costs more delay than the lead it buys.
-  lassign [$gate getLocation] gate_x gate_y
-  set best ""
-  set best_cost 1e9
-  foreach output $tree_outputs {
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $output]] getLocation] x y
-    set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
-    if {$distance > $::env(BME_SRAM_TAP_UM)} {
-      continue
+  set net [$gate_clock getNet]
+  set buffer [tree_driver $net]
+  while {$buffer ne "NULL" && [string match BUF* [[$buffer getMaster] getName]]} {
+    set lead [expr {$earliest - [clock_arrival [get_pins [$buffer getName]/Y]] - $through}]
+    if {$lead >= $::env(BME_SRAM_LEAD_PS)} {
+      break
     }
-    set cost [expr {abs([clock_arrival $output] - $wanted)}]
-    if {$cost < $best_cost} {
-      set best $output
-      set best_cost $cost
-    }
+    set net [[$buffer findITerm A] getNet]
+    set buffer [tree_driver $net]
   }
-  if {$best eq ""} {
-    puts "cts: $name has no tree buffer within $::env(BME_SRAM_TAP_UM) um and stays on its own branch"
+  lappend moves $macro $gate $net $registers
+}
+
+foreach {macro gate net registers} $moves {
+  set gate_clock [$gate findITerm CLK]
+  set old [$gate_clock getNet]
+  if {$old eq $net} {
     continue
   }
-  $gate_input disconnect
-  $gate_input connect [sta::sta_to_db_net [get_nets -of_objects $best]]
-  estimate_parasitics -placement
-  report_worst_slack -max
-  set lead [expr {$registers_at - [clock_arrival $clock_pin]}]
-  puts [format "cts: %s clock leads its %d registers by %.0f ps at the slow corner, from %s" \
-    $name [llength $registers] $lead [get_full_name $best]]
+  $gate_clock disconnect
+  $gate_clock connect $net
+
+  # a tree buffer left without loads goes, and so on up the tree
+  set buffer [tree_driver $old]
+  while {[llength [$old getITerms]] == 1 && $buffer ne "NULL" && [string match BUF* [[$buffer getMaster] getName]]} {
+    set parent [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $old
+    set old $parent
+    set buffer [tree_driver $old]
+  }
+}
+
+estimate_parasitics -placement
+report_worst_slack -max
+foreach {macro gate net registers} $moves {
+  set clock_pin [get_pins -of_objects $macro -filter "lib_pin_name == clk"]
+  set lead [expr {[earliest_arrival $registers] - [clock_arrival $clock_pin]}]
+  puts [format "cts: %s clock leads the earliest of its %d registers by %.0f ps at the slow corner, from %s" \
+    [get_full_name $macro] [llength $registers] $lead [$net getName]]
 }
 
 # port budgets against the built tree, then setup and hold repair at both corners

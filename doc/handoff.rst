@@ -1,0 +1,116 @@
+Hand-off views
+==============
+
+bme is handed to chip integration as a hard macro. Its views are written from
+the finished layout of the flow (``6_final.odb`` and ``6_final.gds``) by
+``make views``, which runs the flow to ``finish`` first, into build/views/.
+``make views-check`` then checks them. Every tool session that writes a view
+keeps its log in build/views/logs/.
+
+Views
+-----
+
+=============  ==================  ==============================================
+file           corner              made by
+=============  ==================  ==============================================
+bme.gds                            copy of the flow's ``6_final.gds``
+bme.lef                            ``write_abstract_lef -bloat_occupied_layers``,
+                                   with the keep-out left open
+bme.v                              ``write_verilog`` without supply pins, taps
+                                   and fill left out
+bme_pg.v                           ``write_verilog -include_pwr_gnd``, every
+                                   cell
+bme_ss.lib     SS, 0.63 V, 100 C   ``write_timing_model``, functional mode
+bme_ff.lib     FF, 0.77 V, 0 C     ``write_timing_model``, functional mode
+bme.spef       SS and FF           copy of the flow's extraction
+                                   (``6_final.spef``)
+bme_func.sdc                       constraints/bme_func.sdc as committed
+bme_shift.sdc                      constraints/bme_shift.sdc as committed
+=============  ==================  ==============================================
+
+The kit has one set of extraction rules, so the one SPEF serves both corners.
+
+Timing models
+-------------
+
+Each model is written in an openroad session of its own, in which only that
+corner's cell Liberty and the two SRAM views are loaded. With both corners
+loaded in one session, the fast model takes the slow corner's clock-to-output.
+The session reads the flow's SPEF where the layout has one. Otherwise it
+estimates parasitics from placement and says so in its log.
+
+The constraints are those of the functional mode without the
+``set_driving_cell`` commands, because ``write_timing_model`` adds the driving
+cell of ``clk`` to every arc. The tool sets port delays, output loads and
+derates aside, so a model holds only the block's own delays:
+
+* the clock insertion, as ``min_clock_tree_path`` and ``max_clock_tree_path``
+  on ``clk``,
+* setup and hold of every input against the rising edge of ``clk``, with the
+  insertion included,
+* clock-to-output of every output, with the insertion included.
+
+The integrator applies its own drivers, loads, port budgets and derates.
+
+Both rules were measured on a database taken after clock tree synthesis
+(exp_cts.odb, not routed, parasitics estimated from placement). The figures
+show the two effects and are not the block's final timing. Clock-to-output is
+the rising value at the first load of the table (23 fF).
+
+===============================  =====  =====  ================  ===============
+arc (ps)                         SS     FF     SS, with driving  FF, both
+                                               cells             corners loaded
+===============================  =====  =====  ================  ===============
+``clk`` insertion, least         417.2  268.1  451.2             268.1
+``res_valid`` clock-to-output    826.7  515.9  866.9             823.5
+``cmd_data[5]`` hold             452.0  289.2  471.8             289.2
+===============================  =====  =====  ================  ===============
+
+Abstract
+--------
+
+``-bloat_occupied_layers`` covers each layer that the layout uses (M1 to M9,
+Pad and the threshold-voltage layers) with one obstruction over the outline.
+That would also close the 20 x 20 um keep-out in the north-east corner, where
+the SoC places its process and thermal monitor, so each obstruction is written
+again as two rectangles that leave the keep-out open. The keep-out is found as
+the block's own obstruction in that corner. Signal pins lie on M4 at the west
+and east edges. The supply pins ``VDD`` and ``VSS`` are the M9 straps, and the
+SoC grid joins them there.
+
+Checks
+------
+
+``make views-check`` fails when a view is missing or empty, when the pins of
+the LEF and the ports of either netlist differ in name or direction, or when
+the pins of a timing model differ from the ports of bme_pg.v.
+``make views-check-bad`` runs the same check on a damaged copy of the views,
+made by tests/cases/views_bad.tcl. In that copy the fast model is empty, the
+shift constraints are missing, ``res_valid`` is dropped from the LEF and
+``scan_out[15]`` is renamed there. The target passes only if each of these
+faults is reported.
+
+``VIEWS_DB`` names another database, with its GDS and SPEF beside it
+(``VIEWS_GDS`` and ``VIEWS_SPEF`` otherwise). The flow is then not run, and a
+view whose source is missing fails to build. On exp_cts.odb, which has neither
+GDS nor SPEF, the other seven views were built in 94 s with two jobs of two
+threads each, and the check reported exactly the GDS and the SPEF as missing.
+
+Known limits
+------------
+
+* Both models time the SRAMs with the one typical view of each fakeram, so
+  their SRAM arcs at SS and FF are estimates.
+* The SS and FF models use the same extracted RC.
+* The models cover the functional mode only. ``scan_en`` is held low there,
+  so it has no arcs. Shift timing at the top needs a netlist, the SPEF and
+  bme_shift.sdc.
+* The models give ``VDD`` and ``VSS`` as plain inputs without arcs, not as
+  supply pins.
+* ``rst_n`` has a setup arc to ``clk`` in the models, although it enters only
+  the reset synchronizer. The SoC times it as an asynchronous input.
+* Both mode SDCs source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``. A
+  tool that reads them needs that file or its own procedure of that name.
+* The LEF keeps the full rectangle as its size, so a placer treats the
+  keep-out as part of the block. The monitor must be placed there as a fixed
+  instance.
