@@ -22,8 +22,10 @@ implementation.
        overwrite a row pair that the frozen shuffle never took, so every lane
        sums 112 samples.
      - serious
-     - Read issue and the address registers stop on ``stall_next``. A read
-       register loads only in the cycle after a performed read.
+     - Read issue and the address registers stop on the stall's loader and
+       result terms (``read_stall``). A read register loads only in the cycle
+       after a performed read. A pending read implies a search in flight, so
+       the idle term of ``stall_next`` is zero whenever a read waits.
      - ``stalls`` (fill bursts shifted one cycle per job, result back-pressure
        windows of every length), ``random``
    * - R2
@@ -77,13 +79,17 @@ implementation.
        the macros' 50 ps hold.
      - minor
      - Each macro clock leads its input registers by at least 40 ps at FF.
-     - flow clock tree step, sign-off hold at FF
+       After the tree the clock gate of each macro moves up the tree to a
+       buffer that gives the lead.
+     - clock tree step (runs C1, C2), own check ``macro_lead`` at FF in
+       ``make own-checks``, sign-off hold at FF (run R1); not met yet
    * - R10
      - Nine free-running macro clocks add 24 mW that the grid was not sized
        for.
      - minor
      - Each macro has its own clock gate enabled by that cycle's access.
-     - sign-off power and IR drop on the workload
+     - sign-off power and IR drop on the workload, fed at the bump sites of
+       the plan (run R1)
    * - R11
      - The 84 um CTU memory does not fit the 65 um middle band.
      - minor
@@ -93,13 +99,13 @@ implementation.
      - South banks in R0 or MY put their read pins at the die edge.
      - minor
      - South pairs are placed MX and R180.
-     - CI floorplan check, congestion map at global route
+     - CI floorplan check, congestion map at global route (run G1)
    * - C1
      - A loader stall raised between two reads of a burst: the read at the
        address pins is performed although ``stall_q`` freezes the shuffle one
        edge later, and one row pair is lost.
      - serious
-     - Each bank's read enable is gated with ``stall_next`` after the address
+     - Each bank's read enable is gated with ``read_stall`` after the address
        register, which holds while it is high. Loader writes are multiplexed
        in behind it.
      - ``stalls``

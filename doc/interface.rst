@@ -261,5 +261,10 @@ Scan
 
 In ``shift`` mode ``scan_en`` is high, ``rst_n`` is held high, and ``clk`` runs
 at 100 MHz. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, stitched
-from west to east. Every chain inverts, because the scan flops have only an
-inverted output. Their lengths are given in the plan.
+from west to east, each through a band of the flops sorted from south to
+north. The scan flops have only an inverted output, so each flop inverts the
+shifted data, and a chain of odd length inverts from end to end. Chain ``i``
+holds ``floor(N (i + 1) / 16) - floor(N i / 16)`` flops, where ``N`` is the number
+of scan flops in the layout (every flop but the two of the reset
+synchronizer). The chain lengths and polarities of a layout are printed by
+``make scan-sim``.

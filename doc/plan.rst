@@ -169,7 +169,9 @@ The global stall ``stall_q`` is one register after its sources:
 ``stall_q`` freezes the read registers, the shuffle, the lanes and the select
 through the enables of their clock gates. Read issue runs one stage ahead of
 them, so it stops on the unregistered sources (``stall_next``, the D input of
-``stall_q``). The bank and CTU read enables are gated with ``stall_next``
+``stall_q``). A read waits only while a search is in flight, when the idle
+source is low, so read issue and the bank and CTU read enables take only the
+loader and result sources (``read_stall``). The enables are gated with it
 after the address registers, and those registers hold while it is high. A read
 already at the pins is therefore not performed in the cycle before the later
 stages freeze, and no read is in flight when they do. In a forced cycle no
@@ -258,8 +260,14 @@ on M8 and M9, where the block's supply pins are, and M6 and M7 stay free for
 signals. Each macro's M4 supply bars join M5 straps over it. The static drop
 is held to 3% per rail, with 2.0 mW for each bank and 1.5 mW for the CTU
 memory added to their Liberty power (estimates, because the memory models are
-abstract). The feed points for the drop analysis are the block's M9 pins; a
-pitch that matches the SoC's bumps has not been chosen yet.
+abstract).
+
+The SoC feeds the block through bumps on a 54 um grid for each rail, with the
+VDD and VSS grids offset by 27 um in each direction. The drop analysis
+therefore feeds each rail only at its 15 bump sites that fall on the block's
+M9 straps (VDD at x = 7.36 + 54i, y = 18 + 54j; VSS at x = 36.56 + 54i,
+y = 45 + 54j, for i = 0 to 4 and j = 0 to 2, in um), not over the whole length
+of its straps. The VSS site nearest the keep-out is moved south of it.
 
 Clock gating on the stall and on idle stages is the main dynamic power
 measure. Following the guarded evaluation idea in Dynamic Power Reduction of

@@ -93,5 +93,31 @@ and routing layers. tests/cases/floorplan_bad.tcl breaks a placed copy in
 memory, and ``make check-floorplan-bad`` passes only if the check reports
 every fault.
 
-Not run yet: gate-level simulation, equivalence, the scan shift simulation
-through every chain, and every layout and timing check of sign-off.
+``make scan-sim`` writes the netlist of the finished layout, builds Verilog
+models of its cells from the kit's Liberty (tests/scan/make_models.py, which
+generates them at build time), traces each chain from ``scan_out`` back to
+``scan_in`` through buffers and inverters, and shifts a pseudo-random pattern
+through all 16 chains in Verilator with ``scan_en`` high at 100 MHz. Each
+chain passes when the pattern leaves it after exactly the number of flops
+traced on it, with the polarity that its flops and inverters give, and the
+check also fails unless there are 16 chains that hold every scan flop and
+every scan enable and test enable comes from ``scan_en``. The simulation has
+two states and no delays, so shift timing is left to sign-off's ``shift``
+mode, and the capture cycle is not simulated. ``make scan-sim-bad`` removes
+the clock of one flop and bypasses another, and passes only if the check
+fails on both.
+
+``make own-checks`` measures on the finished layout the targets that the
+sign-off command does not: skew across all flops at SS and FF, the share of
+flops behind a clock gate, the share of SLVT cells, the utilization of the
+floorplan, and each memory's clock lead at FF over the earliest register that
+drives its pins. It reads one corner per session, with the layout's SPEF when
+one exists and estimated parasitics otherwise, and says which. ``make
+own-checks-bad`` edits the layout in memory for each check (one flop hung on
+the clock root, every clock gate bypassed, every cell that has an SLVT twin
+swapped to it, a tenth bank added to the floorplan, every memory clock moved
+to the leaf of the latest flop) and passes only if each check fails.
+
+``make views-check`` holds the hand-off views to being present, not empty and
+with the same pins in the LEF and the netlist. ``make views-check-bad``
+damages a copy and passes only if each fault is reported.

@@ -85,12 +85,15 @@ check-floorplan-bad: place
 
 flow-ci: flow-checks check-floorplan check-floorplan-bad
 
-# layout picture of the placed design
-flow-image: place
-	printf 'read_db %s\nwrite_def %s\n' $(FLOW_PLACED) $(FLOW_WORK)/bme_placed.def >$(FLOW_WORK)/write_def.tcl
+# layout picture of the placed design, or of IMAGE_DB
+IMAGE_DB ?= $(FLOW_PLACED)
+IMAGE ?= $(FLOW_WORK)/bme_placed.png
+
+flow-image: $(if $(filter $(FLOW_PLACED),$(IMAGE_DB)),place)
+	printf 'read_db %s\nwrite_def %s\n' $(IMAGE_DB) $(FLOW_WORK)/bme_image.def >$(FLOW_WORK)/write_def.tcl
 	$(OPENROAD) $(FLOW_WORK)/write_def.tcl
-	klayout -zz -r flow/layout_image.py -rd def_file=$(FLOW_WORK)/bme_placed.def \
-	  -rd image=$(FLOW_WORK)/bme_placed.png -rd width=1500 \
+	klayout -zz -r flow/layout_image.py -rd def_file=$(FLOW_WORK)/bme_image.def \
+	  -rd image=$(IMAGE) -rd width=1500 \
 	  -rd lefs="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
 	    asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
 	    fakeram7_64x256.lef fakeram_256x128.lef)"

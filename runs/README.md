@@ -8,3 +8,5 @@ the SRAMs' typical-only view, in ps. Area is standard cells plus macros.
 |---|---|---|---|---|---|---|---|---|---|
 | P1 | RTL of d402d6e, flow scripts as before b66cc5d (bank channel 26 um) | detailed placement | 0 (worst +33) | 0 | -1.5 ideal clock | GPL 0.169 | not routed | 23,296 | P1_first_placement.rst |
 | C1 | b66cc5d, then the fixes of C1 | clock tree, stopped in the SRAM clock step | | | | | | | C1_sram_clock_lead.rst |
+| G1 | placement of 2929e2e, global route alone by hand | global route | | | | 754 at 25% derating, 2 at 10% on M5 to M7 | not routed | | G1_global_route_derating.rst |
+| C2 | 2929e2e | clock tree and its repair | -18.0 (clock gate enable) | | 9,059 hold buffers, hold met at both corners | | | | C2_clock_tree.rst |
