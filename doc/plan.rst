@@ -188,9 +188,9 @@ Clock, reset and test
 ---------------------
 
 ``clk`` is the only clock, 1.0 GHz in ``func`` and 100 MHz in ``shift``. The
-tree is rooted at the west pin. Every register group sits behind an ICG cell,
-enabled by its stage's advance condition, so that stalled and idle cycles cost
-no clock power. At least 85% of the flops are gated. Skew across all flops is
+tree is rooted at the west pin. Every register group but the result registers
+sits behind an ICG cell, enabled by its stage's advance condition, so that
+stalled and idle cycles cost no clock power. At least 85% of the flops are gated. Skew across all flops is
 held to 80 ps.
 
 Each memory macro is clocked through its own clock gate beside it, enabled by
@@ -199,7 +199,15 @@ Liberty charges 1.345 pJ on every clock edge, so nine free-running macro
 clocks would cost 24 mW. The gated macro clocks are hung on the register tree
 so that they lead the registers that drive the macro inputs by at least 40 ps
 at FF (about 75 ps at SS). The lead meets the macros' 50 ps hold at every
-corner without buffering some 2,100 inputs.
+corner without buffering some 2,100 inputs. After the tree is built, each
+macro's clock gate climbs it one buffer per timing update until the lead is
+reached, and each gated branch that arrives more than 25 ps from the median
+flop is moved up the tree or delayed by a buffer.
+
+The result registers carry no clock gate. ``res_ready`` loads them in the
+cycle in which it arrives, 500 ps after the edge, and a gate's enable would
+have to settle ahead of the gate's own clock, which runs some 170 ps ahead of
+the flops' clocks.
 
 ``rst_n`` passes a two-stage synchronizer of plain flops, so both assertion
 and release take effect two edges after the pin. Every other register that

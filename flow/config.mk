@@ -66,6 +66,7 @@ export PRE_CTS_TCL = $(BME_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(BME_FLOW)/cts_post.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export BME_SRAM_LEAD_PS = 50
+export BME_SKEW_STEP_PS = 25
 
 # repair
 export HOLD_SLACK_MARGIN = 15

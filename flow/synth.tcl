@@ -42,9 +42,12 @@ dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFFE_PP_} 01 -cell {$_SDFF_PP?_} 01 -ce
 opt_merge
 opt_clean
 
-# clock gates
+# Clock gates, but not on the result registers: res_ready loads them in the cycle
+# it arrives, 500 ps after the edge, and a gate's enable must settle a clock
+# gate's setup ahead of the gate's early clock, which missed by 65 ps at global
+# route. Their flops take the enable as a multiplexer instead.
 set gate_cell [lindex $::env(BME_CLOCK_GATE) 0]
-clockgate -pos $gate_cell ENA:CLK:GCLK -min_net_size $::env(BME_GATE_MIN_FLOPS)
+clockgate -pos $gate_cell ENA:CLK:GCLK -min_net_size $::env(BME_GATE_MIN_FLOPS) * bme_result_port* %d
 
 # Inferred gates open on scan_en, as the instantiated ones do, so that shift clocks
 # every flop. The port is carried down to each unit that holds such a gate.

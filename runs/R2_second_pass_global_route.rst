@@ -1,0 +1,58 @@
+R2: second pass, to global route
+================================
+
+Run R2 takes the same RTL (d46c07e) through the flow of the commit that
+brought this record, with `NUM_CORES` = 6, in a work folder of its own. One
+change came after the run: tree buffers that the branch balancing leaves
+without loads are now removed, as those of the memory gates were. R2
+differs from R1 in three places, each answering a finding of R1 or C2:
+
+* Synthesis puts no clock gates on the result registers, whose load enable is
+  ``res_ready`` in its own cycle. 130 clock gates remain, and 22,464 um2 with
+  the macros.
+* After the tree, each gated branch whose flops arrive 25 ps or more after
+  the median moves its gate one buffer up the tree, and one 25 ps or more
+  before the median gets a buffer in front of its gate, in three rounds with a
+  timing update each.
+* Each memory's clock gate then climbs the tree one buffer per round, with a
+  timing update between rounds, until its clock leads the earliest register
+  driving its pins by 50 ps at SS.
+
+The run was stopped after global route, because detailed routing needs about
+30 GB and R1's detailed route was still running.
+
+Clock tree
+----------
+
+::
+
+    cts: round 0, flop clocks from 435 to 546 ps, median 481 ps
+    cts: round 0, 43 gates moved up the tree, 5 delayed
+    cts: round 1, flop clocks from 437 to 533 ps, median 481 ps
+    cts: round 2, flop clocks from 437 to 541 ps, median 481 ps
+
+The spread fell from 111 to 96 ps and rose again in the last round, so the
+rounds move too coarsely to reach 80 ps. The memory leads at SS came out at
+55 to 107 ps (R1: -56 to 58 ps).
+
+==========================  =========  =========
+after the tree              R1         R2
+==========================  =========  =========
+setup slack, SS             -18.0 ps   -43.1 ps
+worst setup endpoint        result     result
+                            register   register
+                            gate       data
+hold buffers                9,059      5,857
+==========================  =========  =========
+
+Global route
+------------
+
+Global route reached zero overflow after 11 extra iterations (R1: zero
+overflow as well). Setup repair at global route then stopped at -80.0 ps, on
+the clock-gate enables of the memories, whose clocks now arrive early. Each
+enable is the bank's read at the pins, less the stall, or its write, which
+the loader selects with its read pointer. In the experiment that preceded
+R2 the worst such path started at ``ref_loader/read_ptr_q`` and crossed two
+buffer trees of fanout 31 and 34. The lead and this enable path trade against each
+other, so the enable must come from a register, which is an RTL change.

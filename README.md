@@ -16,52 +16,77 @@ integration notes (doc/integration.rst) and the review table
 
 ## Status
 
-The design is not signed off. The RTL, model and bench are complete, and the
-block is placed at full size on its designed floorplan. The clock tree, routing,
-GDS and the full `signoff run` are still open.
+The design is not signed off, and no full `signoff run` has been made yet.
+The RTL, model and bench are complete, and the first full pass of the flow
+(run R1) has been placed, clock-tree built and globally routed at full size on
+the designed floorplan. Its detailed route had not converged when this was
+written (49,397 violations after the first of its iterations, mostly on M2),
+so there is no GDS yet. The RTL is not frozen, because the runs call for two
+RTL changes (see Open).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| search length | 110 cycles or fewer | 109 | bench `+test=workload`, signoff on b66cc5d |
-| block time, two pairs | 256 cycles or fewer | 215 | bench `+test=workload`, signoff on b66cc5d |
-| clock, SS 0.63 V 100 C | 1,000 ps | worst slack +33 ps after placement, ideal clock | P1 |
-| cells | about 50,000 (plan) | 70,062 at first synthesis | P1 |
-| utilization | 52% | 52% at floorplan | P1 |
-| outline | 1.5:1 | die 262.926 x 176.58 um | P1 |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | signoff `--only mutants` |
-| coverage | 90% lines and branches | 100% | signoff `--only coverage` |
-| skew, gated share, SLVT share, IR drop | 80 ps, 85%, 25%, 3% | not measured yet | |
+| search length | 110 cycles or fewer | 109 | bench `+test=workload` on d46c07e |
+| block time, two pairs | 256 cycles or fewer | 215 | bench `+test=workload` on d46c07e |
+| clock, SS 0.63 V 100 C | 1,000 ps | worst setup slack -65.0 ps at global route | R1 |
+| hold, SS and FF | met | worst -12.4 ps at global route | R1 |
+| cells | about 50,000 (plan 70,000) | 73,288 at synthesis, 89,749 after global route repair | R1 |
+| utilization | 52% at the floorplan | 52.8% | own check on R1's floorplan |
+| outline | 1.5:1, keep-out 20 x 20 um | die 262.926 x 176.58 um, core 258.606 x 172.26 um | R1 |
+| skew, all flops | 80 ps or less | 110 ps at SS after the tree, estimated clock wires on M5 | C2 |
+| clock-gated flops | 85% or more | 99.1% | own check after the tree, R1 |
+| SLVT cells | 25% or less | 0.4% | own check after the tree, R1 |
+| memory clock lead at FF | 40 ps or more | -105 to 47 ps, estimated wires | own check after the tree, C2 |
+| global route overflow | none | 0 | R1 |
+| DRC | clean | not routed yet | |
+| IR drop, power | 3% per rail | not measured yet | |
+| mutants | 85% of 30, 70% of 20 control | 26 of 30, 19 of 20 | signoff `--only mutants` on b66cc5d |
+| coverage | 90% lines and branches | 100% | signoff `--only coverage` on b66cc5d |
 
-The placement figures come from run P1, with the RTL of commit d402d6e
-(unchanged since) and the flow scripts as they stood just before b66cc5d,
-whose bank channel was 26 um instead of 28. Run P1 is described in
-runs/P1_first_placement.rst, and every run is listed in runs/README.md. The bench, coverage and mutant figures are from
-`signoff run --only lock,design,bench,coverage,mutants` on b66cc5d.
+Figures of run R1 come from the RTL of d46c07e and the flow of 2929e2e, whose
+flow files are unchanged in 35843ed. The flow of the current commit differs
+in three places, which run R2 took to global route: no clock gates on the
+result registers, gated branches balanced after the tree, and the memory clock
+gates moved up the tree one buffer per timing update. Every run is listed in
+runs/README.md.
 
 ## Closed
 
 * Specification, reference model, RTL of every unit at full size, and the
   self-checking bench of twelve runs, which passes on the RTL.
-* Coverage and mutant bars, and `signoff --early` on the placed database
-  (lock, placement, exceptions, constrained and sdc in both modes).
-* Placement at 1.0 GHz at SS with ideal clocks on the designed floorplan.
+* Coverage and mutant bars, and `signoff --early` on the placed database.
+* Placement, clock tree and global route of the full design with no overflow.
+* The own checks that the sign-off command does not make, each seen to fail
+  on a broken input: scan shift through all 16 chains (`make scan-sim`),
+  skew, gated share, Vt mix, floorplan utilization and memory clock lead
+  (`make own-checks`), the four-state run (`make xcheck`) and the hand-off
+  views (`make views-check`). The views are built by `make views`.
+* IR-drop feed points: each rail at its 15 bump sites of a 54 um grid on the
+  M9 straps (the plan, Power).
+* Memory enables are held low during scan shift, so shift leaves the memory
+  contents unchanged.
 
 ## Open
 
-* Clock tree, routing, GDS and the whole `signoff run signoff/bme.toml` (checks
-  beyond lock, design, bench, coverage and mutants have not been run).
-* The planned size of 50,000 cells is corrected to 70,000 in the plan, because
-  `SAMPLES_PER_CYCLE` = 8, the only way nearer, would break the 110-cycle search.
-* Five mutants survive, each recorded in doc/verification.rst.
-* The memory clock lead of the clock tree step (run C1), the feed points for
-  the IR-drop analysis, the scan shift simulation and the skew, gated share and
-  SLVT share scripts.
-* During scan shift the memory clock gates open through scan_en while the
-  memory enables are not masked by it, so memory contents may change in shift.
-* The loaders, command port and result port have no explicit clock gates and
-  rely on synthesis to infer them; the 85% gated-flop share is not measured.
-* The CI run takes about 30 minutes, over its 20-minute aim, because the flow
+* Detailed routing, fill, GDS and the whole `signoff run signoff/bme.toml`
+  with its verdict. Detailed routing of R1 did not converge in the session
+  (49,397 violations after the first iteration, most on M2); the next pass
+  derates M2 and M3 more at global route so that nets rise to M4 to M7.
+* Setup at 1 GHz misses on two paths that need RTL changes: `res_ready`
+  loads the result registers in its own cycle from a 500 ps budget (-65 ps
+  through their clock gates in R1, -43 ps through their enable multiplexers in
+  R2 after the tree), and each memory's clock-gate enable comes from the
+  loader's read pointer through the bank select (-80 ps at global route in R2,
+  where the memory clocks lead). RTL freeze waits for these two changes.
+* Skew across all flops is over 80 ps, and the memory clock lead misses 40 ps
+  at FF on most memories.
+* Hold repair adds 5,900 to 9,100 buffers, most on scan paths between flops of
+  differently gated branches.
+* The CI run takes about 33 minutes, over its 20-minute aim, because the flow
   to global placement alone takes about 26.
+* Five mutants survive, each recorded in doc/verification.rst.
+* Equivalence, gate-level simulation, power, IR drop, DRC, LVS and the
+  timing checks of sign-off have not been run on a layout.
 
 ## Tools
 
@@ -77,4 +102,6 @@ Icarus Verilog, KLayout and Python 3 with pytest.
 | `make ci` | the test command: model tests, `signoff --only lock,design,bench,coverage,mutants`, the four-state Icarus run and its fault, the flow to global placement, `signoff --early` on the placed database and the floorplan check with its fault |
 | `make bench` | every bench run on the RTL, outside sign-off |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | flow stages under build/flow, redone when their inputs' content changes |
-| `make signoff` | the whole sign-off run |
+| `make signoff` | the flow to GDS, the views, `signoff run signoff/bme.toml`, then the own checks: `xcheck`, `scan-sim`, `own-checks`, `views-check` |
+| `make views` | the hand-off views under build/views (doc/handoff.rst) |
+| `make flow-image` | the layout picture of the placed design, or of `IMAGE_DB` |
