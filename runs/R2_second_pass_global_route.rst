@@ -18,8 +18,8 @@ differs from R1 in three places, each answering a finding of R1 or C2:
   timing update between rounds, until its clock leads the earliest register
   driving its pins by 50 ps at SS.
 
-The run was stopped after global route, because detailed routing needs about
-30 GB and R1's detailed route was still running.
+The run was stopped in the hold repair after global route, because detailed
+routing needs about 30 GB and R1's detailed route was still running.
 
 Clock tree
 ----------
@@ -49,8 +49,9 @@ Global route
 ------------
 
 Global route reached zero overflow after 11 extra iterations (R1: zero
-overflow as well). Setup repair at global route then stopped at -80.0 ps, on
-the clock-gate enables of the memories, whose clocks now arrive early. Each
+overflow as well). Setup repair at global route then stopped at -79.9 ps
+with 92 endpoints failing, on the clock-gate enables of the memories, whose
+clocks now arrive early. Hold repair found 1,761 endpoints and was stopped. Each
 enable is the bank's read at the pins, less the stall, or its write, which
 the loader selects with its read pointer. In the experiment that preceded
 R2 the worst such path started at ``ref_loader/read_ptr_q`` and crossed two
