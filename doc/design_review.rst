@@ -87,7 +87,8 @@ implementation.
      - Nine free-running macro clocks add 24 mW that the grid was not sized
        for.
      - minor
-     - Each macro has its own clock gate enabled by that cycle's access.
+     - Each macro has its own clock gate, open when a read waits at its pins
+       or a write for it waits in the loader.
      - sign-off power and IR drop on the workload, fed at the bump sites of
        the plan (run R1)
    * - R11

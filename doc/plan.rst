@@ -193,8 +193,12 @@ sits behind an ICG cell, enabled by its stage's advance condition, so that
 stalled and idle cycles cost no clock power. At least 85% of the flops are gated. Skew across all flops is
 held to 80 ps.
 
-Each memory macro is clocked through its own clock gate beside it, enabled by
-that cycle's read or write, with ``scan_en`` as test enable. The macro's
+Each memory macro is clocked through its own clock gate beside it, with
+``scan_en`` as test enable. The gate opens whenever a read waits at the
+macro's pins or the loader holds a write for it, which is a superset of the
+access, because the exact choice between stall, read and write settles too
+late for the gate's early clock. The macro's own enable (``ce_in``) is the
+exact access, and it is held low while ``scan_en`` is high. The macro's
 Liberty charges 1.345 pJ on every clock edge, so nine free-running macro
 clocks would cost 24 mW. The gated macro clocks are hung on the register tree
 so that they lead the registers that drive the macro inputs by at least 40 ps

@@ -48,13 +48,14 @@ module bme_ctu_buffer (
   assign write_grant = write_now;
 
   bme_sram_256x128 sram (
-    .clk         (clk),
-    .test_enable (scan_en),
-    .enable      (read_now | write_now),
-    .write       (write_now),
-    .address     (write_now ? write_address : address_q),
-    .write_data  (write_data),
-    .read_data   (read_data)
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .clock_enable (read_q | write_valid),
+    .enable       (read_now | write_now),
+    .write        (write_now),
+    .address      (write_now ? write_address : address_q),
+    .write_data   (write_data),
+    .read_data    (read_data)
   );
 
   always_ff @(posedge clk) begin

@@ -1,6 +1,7 @@
 module bme_sram_256x128 (
   input  logic         clk,
   input  logic         test_enable,
+  input  logic         clock_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -15,10 +16,13 @@ module bme_sram_256x128 (
   // enable is held low then: shifting leaves the memory contents as they were.
   assign memory_enable = enable & ~test_enable;
 
-  // the macro draws energy on every clock edge, so its clock runs only with ce
+  // The macro draws energy on every clock edge, so its clock runs only when an
+  // access may come. The gate's enable is a superset of ce that leaves out the
+  // stall and the read-over-write choice, whose logic is too slow for the gate's
+  // early clock.
   bme_clock_gate gate (
     .clk         (clk),
-    .enable      (enable),
+    .enable      (clock_enable),
     .test_enable (test_enable),
     .gated_clk   (memory_clk)
   );

@@ -25,6 +25,7 @@ module bme_window_banks #(
   logic [7:0]   read_q;
   logic [5:0]   address_q [8];
   logic [7:0]   read_now;
+  logic [7:0]   write_request;
   logic [7:0]   write_now;
   logic [7:0]   read_done_q;
   logic [255:0] read_data [8];
@@ -56,7 +57,8 @@ module bme_window_banks #(
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       read_now[i] = read_q[i] & ~read_stall;
-      write_now[i] = write_valid & ({write_list, write_bank} == 3'(i)) & ~read_now[i];
+      write_request[i] = write_valid & ({write_list, write_bank} == 3'(i));
+      write_now[i] = write_request[i] & ~read_now[i];
     end
   end
 
@@ -65,13 +67,14 @@ module bme_window_banks #(
   // banks
   for (genvar i = 0; i < 8; i++) begin : bank
     bme_sram_64x256 sram (
-      .clk         (clk),
-      .test_enable (scan_en),
-      .enable      (read_now[i] | write_now[i]),
-      .write       (write_now[i]),
-      .address     (write_now[i] ? write_address : address_q[i]),
-      .write_data  (write_data),
-      .read_data   (read_data[i])
+      .clk          (clk),
+      .test_enable  (scan_en),
+      .clock_enable (read_q[i] | write_request[i]),
+      .enable       (read_now[i] | write_now[i]),
+      .write        (write_now[i]),
+      .address      (write_now[i] ? write_address : address_q[i]),
+      .write_data   (write_data),
+      .read_data    (read_data[i])
     );
   end
 

@@ -21,8 +21,8 @@ The RTL, model and bench are complete, and the first full pass of the flow
 (run R1) has been placed, clock-tree built and globally routed at full size on
 the designed floorplan. Its detailed route had not converged when this was
 written (49,397 violations after the first of its iterations, mostly on M2),
-so there is no GDS yet. The RTL is not frozen, because the runs call for two
-RTL changes (see Open).
+so there is no GDS yet. The RTL is not frozen, because the runs call for a
+change of the result port (see Open).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -72,12 +72,16 @@ runs/README.md.
   with its verdict. Detailed routing of R1 did not converge in the session
   (49,397 violations after the first iteration, most on M2); the next pass
   derates M2 and M3 more at global route so that nets rise to M4 to M7.
-* Setup at 1 GHz misses on two paths that need RTL changes: `res_ready`
-  loads the result registers in its own cycle from a 500 ps budget (-65 ps
-  through their clock gates in R1, -43 ps through their enable multiplexers in
-  R2 after the tree), and each memory's clock-gate enable comes from the
-  loader's read pointer through the bank select (-80 ps at global route in R2,
-  where the memory clocks lead). RTL freeze waits for these two changes.
+* Setup at 1 GHz misses on two paths that needed RTL changes. Each memory's
+  clock-gate enable came from the loader's read pointer through the stall and
+  the read-over-write choice (-80 ps at global route in R2, where the memory
+  clocks lead). Since 3f0c1de the gate opens on a waiting read or a waiting
+  write for that memory, a superset of the access, while `ce_in` stays exact;
+  the bench, coverage and mutants pass on it, but no flow run has taken it
+  yet. `res_ready` loads the result registers in its own cycle from a 500 ps
+  budget (-65 ps through their clock gates in R1, -43 ps through their enable
+  multiplexers in R2 after the tree), which still needs a change of the result
+  port. RTL freeze waits for it.
 * Skew across all flops is over 80 ps, and the memory clock lead misses 40 ps
   at FF on most memories.
 * Hold repair adds 5,900 to 9,100 buffers, most on scan paths between flops of
