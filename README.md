@@ -75,7 +75,7 @@ runs/README.md.
 * Setup at 1 GHz misses on two paths that needed RTL changes. Each memory's
   clock-gate enable came from the loader's read pointer through the stall and
   the read-over-write choice (-80 ps at global route in R2, where the memory
-  clocks lead). Since 3f0c1de the gate opens on a waiting read or a waiting
+  clocks lead). Since d871568 the gate opens on a waiting read or a waiting
   write for that memory, a superset of the access, while `ce_in` stays exact;
   the bench, coverage and mutants pass on it, but no flow run has taken it
   yet. `res_ready` loads the result registers in its own cycle from a 500 ps
