@@ -92,8 +92,9 @@ faults is reported.
 
 ``VIEWS_DB`` names another database, with its GDS and SPEF beside it
 (``VIEWS_GDS`` and ``VIEWS_SPEF`` otherwise). The flow is then not run, and a
-view whose source is missing fails to build. On exp_cts.odb, which has neither
-GDS nor SPEF, the other seven views were built in 94 s with two jobs of two
+view whose source is missing fails to build. On an experimental database after
+the clock tree (before run C2), which had neither GDS nor SPEF, the other
+seven views were built in 94 s with two jobs of two
 threads each, and the check reported exactly the GDS and the SPEF as missing.
 
 Known limits
@@ -114,3 +115,5 @@ Known limits
 * The LEF keeps the full rectangle as its size, so a placer treats the
   keep-out as part of the block. The monitor must be placed there as a fixed
   instance.
+* The M4 signal pins lie inside the M4 obstruction of the outline, which has
+  not been tried with a top-level router's pin access.

@@ -103,9 +103,12 @@ traced on it, with the polarity that its flops and inverters give, and the
 check also fails unless there are 16 chains that hold every scan flop and
 every scan enable and test enable comes from ``scan_en``. The simulation has
 two states and no delays, so shift timing is left to sign-off's ``shift``
-mode, and the capture cycle is not simulated. ``make scan-sim-bad`` removes
-the clock of one flop and bypasses another, and passes only if the check
-fails on both.
+mode, and the capture cycle is not simulated. Flops left out of the chains
+are named but do not fail the check (only the two synchronizer flops are).
+``make scan-sim-bad`` removes the clock of one flop and bypasses another, and
+passes only if the check fails on both. The bypass needs a direct
+flop-to-flop scan link, so if repair ever buffers every link the fault case
+stops with an error and fails instead.
 
 ``make own-checks`` measures on the finished layout the targets that the
 sign-off command does not: skew across all flops at SS and FF, the share of

@@ -49,3 +49,11 @@ derating reached zero overflow after its extra iterations::
 
 Whether the lower derating costs detailed routing time or violations is
 answered by run R1's detailed route.
+
+A third setting, with M2 derated by 50% and M3 by 40% so that global route
+would leave more of M2 to the cells' pins, was tried on R1's database after
+the clock tree. It had not removed the overflow after 20 extra iterations,
+then took the non-default rules off clock nets and started again, and was
+stopped there. The horizontal capacity across the east pair therefore looks
+like the binding limit, so M2 can be derated further only where the demand is
+lower, or once the floorplan or the shuffle carries less across that column.

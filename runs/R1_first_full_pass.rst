@@ -18,7 +18,8 @@ clock tree        run C2: setup -18.0 ps, 9,059 hold buffers
 global route      0 overflow after the extra iterations (run G1)
 repair at global  setup -65.0 ps on two clock gate enables, hold -12.4 ps
 route             (TNS -68 ps), 89,749 cells
-detailed route    49,397 violations after the first iteration, mostly on M2
+detailed route    49,397 violations after the first iteration and 11,500 after
+                  the second, mostly on M2
 ================  ============================================================
 
 The worst setup paths at global route end on the enables of two clock gates
@@ -40,11 +41,21 @@ The first iteration took 52 minutes on 8 threads and 32 GB::
     eolKeepOut           0      0  14181      0   2185      0   2321  ...    102      0     30
     [INFO DRT-0199]   Number of violations = 49397.
 
-The second iteration ran at about 70 minutes. Most violations lie on M2,
+The second iteration took 69 minutes, with other runs sharing the machine,
+and left 11,500 violations (M2 5,895, M3 2,452, M4 2,209)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4  ...     M6     V6     M7
+    EOL                  0    875      0    198      0    224  ...     14      0      0
+    Metal Spacing       60    251      0   1110      0    361  ...    197      0      6
+    Short                0    859     22    291      4    546  ...     52      4     29
+    eolKeepOut           0   3648      0    675      0   1055  ...     35      0     33
+    [INFO DRT-0199]   Number of violations = 11500.
+
+Most violations lie on M2,
 which global route filled to 46% with a 25% derating, next to the cells'
 pins. Derating M2 and M3 more, so that global route lifts nets to M4 to M7
-(M5 was 21% used and M7 5%), is the next step; it is judged by global route
-and the violation count of the first detailed iteration.
+(M5 was 21% used and M7 5%), did not converge in global route (run G1), so
+the horizontal demand across the east bank pair must come down first.
 
 Not run
 -------

@@ -20,14 +20,14 @@ The design is not signed off, and no full `signoff run` has been made yet.
 The RTL, model and bench are complete, and the first full pass of the flow
 (run R1) has been placed, clock-tree built and globally routed at full size on
 the designed floorplan. Its detailed route had not converged when this was
-written (49,397 violations after the first of its iterations, mostly on M2),
-so there is no GDS yet. The RTL is not frozen, because the runs call for a
-change of the result port (see Open).
+written (49,397 violations after its first iteration and 11,500 after the
+second, mostly on M2), so there is no GDS yet. The RTL is not frozen, because
+the runs call for a change of the result port (see Open).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| search length | 110 cycles or fewer | 109 | bench `+test=workload` on d46c07e |
-| block time, two pairs | 256 cycles or fewer | 215 | bench `+test=workload` on d46c07e |
+| search length | 110 cycles or fewer | 109 | signoff `--only bench` on d871568 |
+| block time, two pairs | 256 cycles or fewer | 215 | signoff `--only bench` on d871568 |
 | clock, SS 0.63 V 100 C | 1,000 ps | worst setup slack -65.0 ps at global route | R1 |
 | hold, SS and FF | met | worst -12.4 ps at global route | R1 |
 | cells | about 50,000 (plan 70,000) | 73,288 at synthesis, 89,749 after global route repair | R1 |
@@ -38,17 +38,18 @@ change of the result port (see Open).
 | SLVT cells | 25% or less | 0.4% | own check after the tree, R1 |
 | memory clock lead at FF | 40 ps or more | -105 to 47 ps, estimated wires | own check after the tree, C2 |
 | global route overflow | none | 0 | R1 |
-| DRC | clean | not routed yet | |
+| DRC | clean | 11,500 router violations after the second detailed iteration | R1 |
 | IR drop, power | 3% per rail | not measured yet | |
-| mutants | 85% of 30, 70% of 20 control | 26 of 30, 19 of 20 | signoff `--only mutants` on b66cc5d |
-| coverage | 90% lines and branches | 100% | signoff `--only coverage` on b66cc5d |
+| mutants | 85% of 30, 70% of 20 control | 26 of 30, 19 of 20 | signoff `--only mutants` on d871568 |
+| coverage | 90% lines and branches | 100% (590 lines, 210 branches) | signoff `--only coverage` on d871568 |
 
 Figures of run R1 come from the RTL of d46c07e and the flow of 2929e2e, whose
 flow files are unchanged in 35843ed. The flow of the current commit differs
 in three places, which run R2 took to global route: no clock gates on the
 result registers, gated branches balanced after the tree, and the memory clock
-gates moved up the tree one buffer per timing update. Every run is listed in
-runs/README.md.
+gates moved up the tree one buffer per timing update. The RTL of d871568
+also opens each memory's clock gate on a superset of its access. Neither has
+been through detailed routing. Every run is listed in runs/README.md.
 
 ## Closed
 
@@ -60,7 +61,10 @@ runs/README.md.
   on a broken input: scan shift through all 16 chains (`make scan-sim`),
   skew, gated share, Vt mix, floorplan utilization and memory clock lead
   (`make own-checks`), the four-state run (`make xcheck`) and the hand-off
-  views (`make views-check`). The views are built by `make views`.
+  views (`make views-check`, views built by `make views`). The scan shift
+  passed on a placed database (16 chains of 486 to 487 flops), and the layout
+  checks and views have run on a database after the clock tree, not yet on a
+  routed one.
 * IR-drop feed points: each rail at its 15 bump sites of a 54 um grid on the
   M9 straps (the plan, Power).
 * Memory enables are held low during scan shift, so shift leaves the memory
@@ -69,9 +73,11 @@ runs/README.md.
 ## Open
 
 * Detailed routing, fill, GDS and the whole `signoff run signoff/bme.toml`
-  with its verdict. Detailed routing of R1 did not converge in the session
-  (49,397 violations after the first iteration, most on M2); the next pass
-  derates M2 and M3 more at global route so that nets rise to M4 to M7.
+  with its verdict. Detailed routing of R1 had not converged at landing
+  (11,500 violations after its second iteration, most on M2). Derating M2 and
+  M3 more at global route did not converge (run G1), so the horizontal demand
+  across the east bank pair, where read data, write data and the shuffle
+  cross, must come down through the floorplan or the shuffle.
 * Setup at 1 GHz misses on two paths that needed RTL changes. Each memory's
   clock-gate enable came from the loader's read pointer through the stall and
   the read-over-write choice (-80 ps at global route in R2, where the memory
