@@ -52,8 +52,8 @@ derates aside, so a model holds only the block's own delays:
 
 The integrator applies its own drivers, loads, port budgets and derates.
 
-Both rules were measured on a database taken after clock tree synthesis
-(exp_cts.odb, not routed, parasitics estimated from placement). The figures
+Both rules were measured on an experimental database taken after clock tree
+synthesis, before run C2 (not routed, parasitics estimated from placement). The figures
 show the two effects and are not the block's final timing. Clock-to-output is
 the rising value at the first load of the table (23 fF).
 
