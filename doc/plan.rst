@@ -287,6 +287,15 @@ FPGA-based Reconfigurable Computers using Precomputation (section 2), the
 lane operand registers hold their value on stalled cycles and in lanes whose
 candidate is invalid, and the two idle banks of the held list are not read.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit d871568. Its last change opened each memory's
+clock gate on a superset of the access, because the exact enable missed the
+gate's early clock at global route. From this commit on, an RTL change needs a
+reason from a report, a review or a failing test, and the outline above is
+fixed.
+
 Verification
 ------------
 

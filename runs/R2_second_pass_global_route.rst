@@ -45,6 +45,23 @@ worst setup endpoint        result     result
 hold buffers                9,059      5,857
 ==========================  =========  =========
 
+The worst setup path after the tree, read on the tree's database at SS with
+estimated parasitics, shows that the result registers now miss through clock
+skew rather than logic::
+
+    551.6  551.6   clock network delay (propagated)
+    500.0 1051.6 v input external delay
+           1055.8 v res_ready (in)
+           1450.9 v result_port/res_data[57]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+    452.0 1452.0   clock network delay (propagated)
+                   -47.4   slack (VIOLATED)
+
+``res_ready`` counts from the mean clock arrival of the port registers,
+551.6 ps, while the ungated result registers are clocked at 452.0 ps, on the
+tree that the builder makes for the ungated flops. Clocked at the mean, the
+path would have 52 ps to spare. The branch balancing moves only gated
+branches, so the ungated flops' leaf nets must be balanced as well.
+
 Global route
 ------------
 

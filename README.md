@@ -21,8 +21,10 @@ The RTL, model and bench are complete, and the first full pass of the flow
 (run R1) has been placed, clock-tree built and globally routed at full size on
 the designed floorplan. Its detailed route had not converged when this was
 written (49,397 violations after its first iteration and 11,500 after the
-second, mostly on M2), so there is no GDS yet. The RTL is not frozen, because
-the runs call for a change of the result port (see Open).
+second, mostly on M2), so there is no GDS yet. The RTL is frozen at
+d871568, whose change to the memory clock-gate enables was the last that the
+runs called for; a later RTL change needs a reason from a report, a review or
+a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -78,22 +80,25 @@ been through detailed routing. Every run is listed in runs/README.md.
   M3 more at global route did not converge (run G1), so the horizontal demand
   across the east bank pair, where read data, write data and the shuffle
   cross, must come down through the floorplan or the shuffle.
-* Setup at 1 GHz misses on two paths that needed RTL changes. Each memory's
-  clock-gate enable came from the loader's read pointer through the stall and
-  the read-over-write choice (-80 ps at global route in R2, where the memory
-  clocks lead). Since d871568 the gate opens on a waiting read or a waiting
-  write for that memory, a superset of the access, while `ce_in` stays exact;
-  the bench, coverage and mutants pass on it, but no flow run has taken it
-  yet. `res_ready` loads the result registers in its own cycle from a 500 ps
-  budget (-65 ps through their clock gates in R1, -43 ps through their enable
-  multiplexers in R2 after the tree), which still needs a change of the result
-  port. RTL freeze waits for it.
+* Setup at 1 GHz misses on two paths. Each memory's clock-gate enable came
+  from the loader's read pointer through the stall and the read-over-write
+  choice (-80 ps at global route in R2, where the memory clocks lead). Since
+  d871568 the gate opens on a waiting read or a waiting write for that memory,
+  a superset of the access, while `ce_in` stays exact; the bench, coverage and
+  mutants pass on it, but no flow run has taken it yet. `res_ready` loads the
+  result registers in its own cycle from a 500 ps budget: -65 ps through their
+  clock gates in R1, and -47 ps through their enable multiplexers in R2 after
+  the tree, where the ungated result registers are clocked 100 ps before the
+  port registers' mean (run R2). The tree step must balance the ungated flops
+  too.
 * Skew across all flops is over 80 ps, and the memory clock lead misses 40 ps
   at FF on most memories.
 * Hold repair adds 5,900 to 9,100 buffers, most on scan paths between flops of
   differently gated branches.
-* The CI run takes about 33 minutes, over its 20-minute aim, because the flow
-  to global placement alone takes about 26.
+* The CI run took 34 min 53 s on a clean clone of e3ccf91 with an empty HOME
+  (5 passed, 0 failed, with R1's detailed route sharing the machine), over
+  its 20-minute aim, because the flow to global placement alone takes about
+  26 minutes.
 * Five mutants survive, each recorded in doc/verification.rst.
 * Equivalence, gate-level simulation, power, IR drop, DRC, LVS and the
   timing checks of sign-off have not been run on a layout.
