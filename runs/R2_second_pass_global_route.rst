@@ -74,3 +74,17 @@ the loader selects with its read pointer. In the experiment that preceded
 R2 the worst such path started at ``ref_loader/read_ptr_q`` and crossed two
 buffer trees of fanout 31 and 34. The lead and this enable path trade against each
 other, so the enable must come from a register, which is an RTL change.
+
+Later tests
+-----------
+
+Three further versions of the tree step were tried on R1's placed database
+in a session of their own, up to the memory leads and without repair; none is
+in the flow. Balancing the leaf buffers of ungated flops as well changed the
+spread of the flop clocks by nothing at a 25 ps step and by 1 ps at 15 ps.
+Letting the memory gates climb to the root buffer's net, where most of them
+then stopped, moved the flop clocks from 443 to 530 ps to 462 to 610 ps at
+SS, because the nine gates and their long wires load the top of the tree,
+and the leads still came out at -18 to 50 ps. The memory clocks therefore
+need a branch of their own from the root, delay-matched to give the lead,
+instead of loads hung on the register tree.
