@@ -82,8 +82,7 @@ Three further versions of the tree step were tried on R1's placed database
 in a session of their own, up to the memory leads and without repair; none is
 in the flow. Balancing the leaf buffers of ungated flops as well changed the
 spread of the flop clocks not at all at a 25 ps step, and widened it by 3 ps
-at 15 ps.
-Letting the memory gates climb to the root buffer's net, where most of them
+at 15 ps. Letting the memory gates climb to the root buffer's net, where most of them
 then stopped, moved the flop clocks from 443 to 530 ps to 462 to 610 ps at
 SS, because the nine gates and their long wires load the top of the tree,
 and the leads still came out at -18 to 50 ps. The memory clocks therefore

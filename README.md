@@ -35,7 +35,7 @@ a failing test.
 | cells | about 50,000 (plan 70,000) | 73,288 at synthesis, 89,749 after global route repair | R1 |
 | utilization | 52% at the floorplan | 52.8% | own check on R1's floorplan |
 | outline | 1.5:1, keep-out 20 x 20 um | die 262.926 x 176.58 um, core 258.606 x 172.26 um | R1 |
-| skew, all flops | 80 ps or less | 110 ps at SS after the tree, estimated clock wires on M5 | C2 |
+| skew, all flops | 80 ps or less | 110 ps at SS after the tree with clock wires estimated on M5 (240.5 ps in the own check, with the platform's wire estimate) | C2 |
 | clock-gated flops | 85% or more | 99.1% | own check after the tree, R1 |
 | SLVT cells | 25% or less | 0.4% | own check after the tree, R1 |
 | memory clock lead at FF | 40 ps or more | -105 to 47 ps, estimated wires | own check after the tree, C2 |
