@@ -100,6 +100,9 @@ been through detailed routing. Every run is listed in runs/README.md.
   its 20-minute aim, because the flow to global placement alone takes about
   26 minutes.
 * Five mutants survive, each recorded in doc/verification.rst.
+* Two small pieces of code are repeated in shape: the net walk of
+  flow/checks/clock_gating.tcl and flow/checks/macro_lead.tcl, and the netlist
+  writing of flow/views/netlist.tcl and tests/scan/write_netlist.tcl.
 * Equivalence, gate-level simulation, power, IR drop, DRC, LVS and the
   timing checks of sign-off have not been run on a layout.
 
