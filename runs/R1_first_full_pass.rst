@@ -18,8 +18,8 @@ clock tree        run C2: setup -18.0 ps, 9,059 hold buffers
 global route      0 overflow after the extra iterations (run G1)
 repair at global  setup -65.0 ps on two clock gate enables, hold -12.4 ps
 route             (TNS -68 ps), 89,749 cells
-detailed route    49,397 violations after the first iteration and 11,500 after
-                  the second, mostly on M2
+detailed route    49,397 violations after the first iteration, 11,500 after
+                  the second and 9,994 after the third, mostly on M2
 ================  ============================================================
 
 The worst setup paths at global route end on the enables of two clock gates
@@ -50,6 +50,9 @@ and left 11,500 violations (M2 5,895, M3 2,452, M4 2,209)::
     Short                0    859     22    291      4    546  ...     52      4     29
     eolKeepOut           0   3648      0    675      0   1055  ...     35      0     33
     [INFO DRT-0199]   Number of violations = 11500.
+
+The third took 51 minutes and left 9,994 (M2 5,096), so the router had
+nearly stopped gaining when this record was written.
 
 Most violations lie on M2,
 which global route filled to 46% with a 25% derating, next to the cells'

@@ -20,8 +20,8 @@ The design is not signed off, and no full `signoff run` has been made yet.
 The RTL, model and bench are complete, and the first full pass of the flow
 (run R1) has been placed, clock-tree built and globally routed at full size on
 the designed floorplan. Its detailed route had not converged when this was
-written (49,397 violations after its first iteration and 11,500 after the
-second, mostly on M2), so there is no GDS yet. The RTL is frozen at
+written (49,397 violations after its first iteration, 11,500 after the second
+and 9,994 after the third, mostly on M2), so there is no GDS yet. The RTL is frozen at
 d871568, whose change to the memory clock-gate enables was the last that the
 runs called for; a later RTL change needs a reason from a report, a review or
 a failing test.
@@ -40,7 +40,7 @@ a failing test.
 | SLVT cells | 25% or less | 0.4% | own check after the tree, R1 |
 | memory clock lead at FF | 40 ps or more | -105 to 47 ps, estimated wires | own check after the tree, C2 |
 | global route overflow | none | 0 | R1 |
-| DRC | clean | 11,500 router violations after the second detailed iteration | R1 |
+| DRC | clean | 9,994 router violations after the third detailed iteration | R1 |
 | IR drop, power | 3% per rail | not measured yet | |
 | mutants | 85% of 30, 70% of 20 control | 26 of 30, 19 of 20 | signoff `--only mutants` on d871568 |
 | coverage | 90% lines and branches | 100% (590 lines, 210 branches) | signoff `--only coverage` on d871568 |
@@ -76,7 +76,7 @@ been through detailed routing. Every run is listed in runs/README.md.
 
 * Detailed routing, fill, GDS and the whole `signoff run signoff/bme.toml`
   with its verdict. Detailed routing of R1 had not converged at landing
-  (11,500 violations after its second iteration, most on M2). Derating M2 and
+  (9,994 violations after its third iteration, most on M2). Derating M2 and
   M3 more at global route did not converge (run G1), so the horizontal demand
   across the east bank pair, where read data, write data and the shuffle
   cross, must come down through the floorplan or the shuffle.

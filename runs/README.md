@@ -10,5 +10,5 @@ the SRAMs' typical-only view, in ps. Area is standard cells plus macros.
 | C1 | b66cc5d, then the fixes of C1 | clock tree, stopped in the SRAM clock step | | | | | | | C1_sram_clock_lead.rst |
 | G1 | placement of 2929e2e, global route alone by hand | global route | | | | 754 at 25% derating, 2 at 10% on M5 to M7 | not routed | | G1_global_route_derating.rst |
 | C2 | 2929e2e | clock tree and its repair | -18.0 (clock gate enable) | | 9,059 hold buffers, hold met at both corners | | | | C2_clock_tree.rst |
-| R1 | RTL of d46c07e, flow of 2929e2e | detailed route, third iteration running at landing | -65.0 at global route | | -12.4 at global route (TNS -68) | 0 | 49,397 after the first detailed iteration, 11,500 after the second | 22,398 at synthesis | R1_first_full_pass.rst |
+| R1 | RTL of d46c07e, flow of 2929e2e | detailed route, fourth iteration running at landing | -65.0 at global route | | -12.4 at global route (TNS -68) | 0 | 49,397 after the first detailed iteration, 11,500 after the second, 9,994 after the third | 22,398 at synthesis | R1_first_full_pass.rst |
 | R2 | RTL of d46c07e, flow of 53be0b2 | hold repair after global route, stopped there | -79.9 at global route | | | 0 | not routed | 22,464 at synthesis | R2_second_pass_global_route.rst |
