@@ -59,6 +59,10 @@ include tests/scan/scan.mk
 # functional checks run beside the flow, which takes most of the time.
 CI_CHECKS := ci-model ci-signoff ci-xcheck
 CI_FLOW := ci-flow ci-early
+# CI places without the timing- and routability-driven modes (2 instead of 10
+# minutes); what it checks on the placed database (constraints, floorplan,
+# chains, legality, grid, taps) does not depend on them.
+CI_FLOW_EXTRA := GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -67,7 +71,7 @@ ci:
 		else echo fail >$(BUILD)/ci/$$step.result; fi; \
 	done & \
 	for step in $(CI_FLOW); do \
-		if $(MAKE) --no-print-directory $$step >$(BUILD)/ci/$$step.log 2>&1; then echo pass >$(BUILD)/ci/$$step.result; \
+		if $(MAKE) --no-print-directory $$step FLOW_EXTRA='$(CI_FLOW_EXTRA)' >$(BUILD)/ci/$$step.log 2>&1; then echo pass >$(BUILD)/ci/$$step.result; \
 		else echo fail >$(BUILD)/ci/$$step.result; fi; \
 	done; \
 	wait; \

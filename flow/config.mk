@@ -78,6 +78,11 @@ export SETUP_SLACK_MARGIN = 0
 # within its time; violations left by it are listed, not waived.
 export DETAILED_ROUTE_END_ITERATION = 1
 
+# ECO
+# Steps of the ECO stage's setup repair, and the share of failing endpoints it works on.
+export ECO_SETUP_ITERATIONS = 400
+export ECO_TNS_END_PERCENT = 20
+
 # routing and final report
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -4,7 +4,8 @@
 #
 # 1. Extract the routed wires (OpenRCX, the platform's rules) and report setup
 #    at the slow corner and hold at both corners.
-# 2. Where a corner misses, repair on those extracted parasitics: cells that
+# 2. Where a corner misses, repair on those extracted parasitics (setup for
+#    at most ECO_SETUP_ITERATIONS steps, then hold): cells that
 #    the repair adds or resizes are legalised while every other cell stays
 #    locked, the wires of every net whose pins moved or changed are removed,
 #    and global and detailed routing finish those nets only.
@@ -27,7 +28,10 @@ set out [open $report w]
 proc extract {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  read_spef $spef
+  # one read for each corner: a single read left the fast corner's hold off
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+  }
 }
 
 # worst slack of one corner, in the libraries' ps, and check type; an unconstrained design
@@ -59,7 +63,12 @@ if {$misses} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
-  repair_timing_helper
+  # Setup first, bounded: the repair at global route spent most of its three
+  # hours at one worst slack that a local change does not move. Hold after it,
+  # without leave to break setup.
+  log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -repair_tns $::env(ECO_TNS_END_PERCENT) -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
+  log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   # only new and resized cells move in legalisation
   set locked {}
   foreach inst [$block getInsts] {

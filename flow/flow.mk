@@ -6,9 +6,11 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
+# FLOW_EXTRA holds settings of a run that is not the flow's own (CI's placement).
+FLOW_EXTRA ?=
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
-	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_EXTRA)
 
 # stage inputs: files, and the headings of their paragraphs in config.mk
 FLOW_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -25,7 +27,7 @@ FLOW_GRT_SETTINGS := routing and final report
 FLOW_ROUTE_FILES :=
 FLOW_ROUTE_SETTINGS := detailed routing
 FLOW_ECO_FILES := flow/eco.tcl
-FLOW_ECO_SETTINGS := repair|detailed routing
+FLOW_ECO_SETTINGS := repair|detailed routing|ECO
 FLOW_FINISH_FILES := flow/final_pre.tcl
 FLOW_FINISH_SETTINGS := routing and final report
 
