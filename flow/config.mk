@@ -80,7 +80,10 @@ export DETAILED_ROUTE_END_ITERATION = 1
 
 # ECO
 # Steps of the ECO stage's setup repair, and the share of failing endpoints it works on.
-export ECO_SETUP_ITERATIONS = 400
+# None for now: on R3's routed database the setup repair stopped with RSZ-0074 (no tree
+# from the global routes of a rebuffered net), and its worst slack, -403.9 ps, is beyond
+# what an ECO can recover. The ECO repairs hold only.
+export ECO_SETUP_ITERATIONS = 0
 export ECO_TNS_END_PERCENT = 20
 
 # routing and final report

@@ -63,12 +63,15 @@ if {$misses} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
-  # Setup first, bounded: the repair at global route spent most of its three
-  # hours at one worst slack that a local change does not move. Hold after it,
-  # without leave to break setup. No buffer removal: on R3's routed database
-  # it crashed (signal 11 in UnbufferMove, after RSZ-0075 on a shuffle net).
-  log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal \
-    -repair_tns $::env(ECO_TNS_END_PERCENT) -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
+  # Setup first, bounded (none when ECO_SETUP_ITERATIONS is 0): the repair at
+  # global route spent most of its three hours at one worst slack that a local
+  # change does not move. Hold after it, without leave to break setup. No
+  # buffer removal: on R3's routed database it crashed (signal 11 in
+  # UnbufferMove, after RSZ-0075 on a shuffle net).
+  if {$::env(ECO_SETUP_ITERATIONS) > 0} {
+    log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal \
+      -repair_tns $::env(ECO_TNS_END_PERCENT) -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
+  }
   log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   # only new and resized cells move in legalisation
   set locked {}
