@@ -79,6 +79,10 @@ export SETUP_SLACK_MARGIN = 0
 export DETAILED_ROUTE_END_ITERATION = 1
 
 # ECO
+# Repair in the ECO stage, 1 or 0. Off for now: on R3 its hold repair worked (295 buffers,
+# hold met with the margin), but the detailed reroute that followed reached 2,288,923
+# violations at 30% and 45.8 GB, and was stopped before the machine ran out of memory.
+export ECO_REPAIR = 0
 # Steps of the ECO stage's setup repair, and the share of failing endpoints it works on.
 # None for now: on R3's routed database the setup repair stopped with RSZ-0074 (no tree
 # from the global routes of a rebuffered net), and its worst slack, -403.9 ps, is beyond

@@ -4,7 +4,7 @@
 #
 # 1. Extract the routed wires (OpenRCX, the platform's rules) and report setup
 #    at the slow corner and hold at both corners.
-# 2. Where a corner misses, repair on those extracted parasitics (setup for
+# 2. Where a corner misses and ECO_REPAIR is 1, repair on those extracted parasitics (setup for
 #    at most ECO_SETUP_ITERATIONS steps, then hold): cells that
 #    the repair adds or resizes are legalised while every other cell stays
 #    locked, the wires of every net whose pins moved or changed are removed,
@@ -56,7 +56,11 @@ extract $spef
 figures $out before
 
 set misses [expr {[slack slow max] < 0 || [slack slow min] < 0 || [slack fast min] < 0}]
-if {$misses} {
+if {$misses && !$::env(ECO_REPAIR)} {
+  set line "eco: misses left unrepaired, ECO_REPAIR is 0; database unchanged"
+  puts $line
+  puts $out $line
+} elseif {$misses} {
   # footprint of every instance before the repair
   set before [dict create]
   foreach inst [$block getInsts] {
