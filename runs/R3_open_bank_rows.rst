@@ -110,9 +110,12 @@ Repair at global route (R3, global-route parasitics, SS)::
 Setup read -1.7 ps after the tree with placement estimates and -176 ps at the
 first global-route estimate; the repair brought it to -100 ps. The worst
 endpoints are the shuffle's tested views and the banks' write data, that is,
-the paths between the memories and the middle band. The memory clocks lead
-by 51 to 88 ps, which lengthens every read path by as much, and the read
-data then runs across the band.
+the paths between the memories and the middle band. (The record first said
+here that the memory clock lead lengthens the read paths; it does the
+opposite. A memory clocked early launches its read data early, which gives
+read paths time and takes it from hold at the read registers, while the
+write data and addresses into the memory lose the lead from their setup
+budget. The routed paths below show both.)
 
 The hold repair that follows started from 2,050 violating endpoints and
 stopped at a worst slack of -19.4 ps and a total of -160.1 ps, as the repair
@@ -124,6 +127,73 @@ same paths have no setup slack to give. The stage ended with 94,439 placed
 cells (100,548 instances with taps and tie cells) and took 3 h 49 min, most
 of it in the two repairs.
 
-Detailed routing, limited to one iteration, started at 13:41 with
-`NUM_CORES` = 12 and was still in its pin access at landing, so there is no
-routed database, ECO, GDS or sign-off verdict from this run.
+Detailed route
+--------------
+
+The detailed route (`make route`, `NUM_CORES` = 12, DETAILED_ROUTE_END_ITERATION
+= 1) ran from 14:30 to 15:59 (5,329 s, peak 38.2 GB). The setting stops the
+router after its first optimisation iteration, that is after iterations 0 and
+1. R1 had 49,397 violations after iteration 0; R3 had more::
+
+    [INFO DRT-0199]   Number of violations = 61224.     (iteration 0)
+    [INFO DRT-0199]   Number of violations = 16553.     (iteration 1)
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5 ...
+    Metal Spacing       54    384      0   1625      0    542      0     51
+    Short                0   1331     55    600     11    791      7     81
+    eolKeepOut           0   4107      0   1241      0   1828      0    270
+    Total wire length = 1136559 um.
+    Total number of vias = 1242908.
+
+Opening the bank rows therefore did not make the first iterations easier: the
+end-of-line keep-out on M2 leads again, now with M3 and M4 close behind. The
+placed cells take 11,520 um2 of the 30,694 um2 that the macros leave free in
+the core (37.5%, own count on 5_1_grt.odb), and 24,507 of the 94,439 cells
+are buffers (BUFx*), so the wire and via count, not the cell area, fills the
+routing layers: 1.14 m of wire and 1.24 million vias in 262.9 x 176.6 um.
+Whether later iterations converge is not known from this run (R1 stood near
+10,000 after its third).
+
+ECO on the routed database
+--------------------------
+
+The ECO stage extracted the routed wires (OpenRCX, 1,004,778 RC segments)
+and read them for both corners::
+
+    before setup slow   -403.9  hold slow    -39.8  hold fast    -30.2 ps  cells 100548
+
+Setup is 304 ps worse than the global-route estimate (-100.0 ps). The worst
+path, from sequencer/tested_shift[4] to shuffle/tested_views[712] at -368.7
+ps (an own report, eco_paths, on the same parasitics), has single wire-and-cell
+steps of 187, 109, 116 and 121 ps and ends on a 55.8 fF net with a 590 ps
+slew: routes detoured around the congestion and the unresolved shorts and
+spacing violations. The worst memory input is bank 3's wd_in[44] at -265.1
+ps; the read paths out of the banks into the held and tested rows have
++117 ps or more.
+
+Hold: the worst hold endpoint at FF, window_banks/held[1].row_q[0] at -30.2
+ps, is launched by window_banks/read_done_q[1] at a clock arrival of 336.5 ps
+and captured at 537.6 ps: 201 ps of skew between two registers of the same
+unit. The launch branch runs through 19 balancing buffers
+(delaybuf_135_clk to delaybuf_153_clk) of the ungated register tree; the
+capture branch passes a leaf buffer with 125.9 ps of wire and cell delay
+before the held[1] clock gate and another with 88.7 ps after it. The
+tree's balance at placement estimates (flop spread 91 to 114 ps at SS) did
+not survive the routed wires.
+
+Three ECO attempts were made, each a change to flow/eco.tcl or its settings:
+
+1. Setup then hold repair as in the flow: repair_timing crashed (signal 11 in
+   rsz::UnbufferMove after RSZ-0075 on shuffle/place14480/Y).
+2. Setup repair without buffer removal, 400 steps on 20% of the endpoints:
+   stopped with RSZ-0074 ("Failed to build tree from global routes for pin
+   'rebuffer18878/Y' ... found route to 1 pins, expected 2").
+3. Hold repair only: 295 hold buffers in 277 s, hold met with its 15 ps
+   margin (1,023 endpoints before). Legalisation and rerouting followed
+   ("eco: 1344 cells added, 2663 nets rerouted"; why 1,344 instances were
+   added for 295 buffers was not looked into). The incremental detailed
+   route reached 2,288,923 violations at 30% of its iteration 0, with 45.8
+   GB in use, and was stopped.
+
+The ECO stage now runs with ECO_REPAIR = 0: it extracts and reports, and
+passes the router's database on unchanged. Its hold repair works, and its
+reroute has to be made to work before the next pass.
