@@ -83,7 +83,9 @@ implementation.
        buffer that gives the lead.
      - clock tree step (runs C1, C2, R3: leads of 51 to 88 ps at SS), own
        check ``macro_lead`` at FF in ``make own-checks`` and sign-off hold at
-       FF, neither run on a routed database yet; not met yet
+       FF, both run on R3's finished layout: leads of 22.0 and 22.4 ps for
+       banks 6 and 7 (54.2 to 82.6 ps for the others), sign-off hold -30.2 ps
+       at FF; not met
    * - R10
      - Nine free-running macro clocks add 24 mW that the grid was not sized
        for.
@@ -91,7 +93,9 @@ implementation.
      - Each macro has its own clock gate, open when a read waits at its pins
        or a write for it waits in the loader.
      - sign-off power and IR drop on the workload, fed at the bump sites of
-       the plan; not run yet, since no pass has reached a finished database
+       the plan, on R3's finished layout: 60.3 mW (memories 31.3 mW, clock
+       tree 6.1 mW), VDD drop 4.04% against 3%; not met, with the router's
+       shorts to the rails not yet ruled out as a cause
    * - R11
      - The 84 um CTU memory does not fit the 65 um middle band.
      - minor

@@ -197,3 +197,74 @@ Three ECO attempts were made, each a change to flow/eco.tcl or its settings:
 The ECO stage now runs with ECO_REPAIR = 0: it extracts and reports, and
 passes the router's database on unchanged. Its hold repair works, and its
 reroute has to be made to work before the next pass.
+
+Fill, GDS and sign-off
+----------------------
+
+With the ECO stage passing the router's database on, `make finish` (filler
+cells, final report, GDS merge) ran from 17:17 to 17:28 and `make signoff
+SIGNOFF_ARGS=--record` from 17:28 to 18:25 (the sign-off run itself 47
+minutes at `-j 8`). That first full run ended::
+
+    SIGNOFF FAIL bme (not signed off): 19 passed; failed: rtl, structure,
+    routing, ir, drc, lvs, slack, clocks, electrical
+
+Its figures are in runs/signoff.csv. The failing items, each now a row in
+signoff/pending with its figure:
+
+============  ================================================================
+check         R3 figure
+============  ================================================================
+slack         setup -403.9 ps at SS, -145.9 at TT, -33.9 at FF (func; shift
+              mode setup +6.4 ns); hold -39.8 ps at SS, -33.8 at TT, -30.2 at
+              FF in both modes; output setup -77.7 ps at SS on res_data[17]
+clocks        port skew 119.5 ps at SS (at most 50); clock slew 136.5 ps at TT
+              (at most 60); clock skew 217.7 ps (sign-off's figure)
+electrical    792 pins over the 320 ps slew limit at SS, 5 over capacitance
+routing       67,199 router markers in 45 items, 2,615 shorts
+drc           34,413 markers in 23 rules (V1.M2.EN.2 27,801), and 10 M2
+              shapes of the database missing from the GDS
+lvs           915 shorts, and the same 10 missing M2 shapes
+rtl           932 of 7,634 registers and 74 of 2,259 memory inputs differ
+              from the RTL in the layout netlist
+ir            VDD drop 4.04% (28.3 mV), at most 3%
+structure     22 unread inputs, cmd_data[61:40]
+============  ================================================================
+
+Passed: lock, size, placement, design, bench, coverage, grid, equiv,
+crossings, gatesim, parasitics, corners, macros, mutants (86.7% of all,
+95.0% of control), power, exceptions, constrained, sdc, goals.
+
+The unread inputs are bits that the interface specification (Command words)
+names in no word and ignores; the configuration now lists them under
+`[[allow]]` with that reason, and the structure check passed in the next run.
+Power on the workload: 60.3 mW in all, 31.3 mW of it in the memories, 6.1 mW
+in the clock tree, leakage 1.3 mW (TT, sign-off's default corner).
+
+The own checks after the run (`make signoff`):
+
+=========================  ==========================  ===========
+check                      R3                          target
+=========================  ==========================  ===========
+xcheck                     pass                        pass
+scan-sim                   16 chains of 486 to 487     pass
+                           flops, pass
+skew, SS                   234.7 ps (604.7 to 839.4)   80 ps or less
+skew, FF                   191.3 ps (347.0 to 538.3)   80 ps or less
+clock-gated flops          97.1% (7,565 of 7,789)      85% or more
+SLVT cells                 2.9% (2,703 of 94,439)      25% or less
+utilization, floorplan     52.9%                       50 to 54%
+memory clock lead at FF    CTU 55.1 ps, banks 0 to 5   40 ps or more
+                           54.2 to 82.6 ps, banks 6
+                           and 7 22.0 and 22.4 ps
+views-check                9 views, 574 pins, pass     pass
+=========================  ==========================  ===========
+
+Reading of the result: most misses follow from the unfinished detailed
+route: the router's shorts and rule markers, the layout shorts that LVS
+finds and that probably explain the RTL differences (not yet confirmed),
+the slew misses on detoured nets and much of the setup loss. The clock tree is the second cause: its branches, balanced on
+estimated wires, spread by 191 ps at FF once routed, which gives the hold
+misses, the port skew and the lead shortfall of banks 6 and 7 (whose
+memories are clocked later than the others' by about 55 ps). The next pass
+needs a detailed route that converges before anything else can be judged.

@@ -30,6 +30,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into 16 chains after global placement"
 
+# Command words carry fields in bits 39:0 and their kind in 63:62; bits that no
+# table names are ignored in every word (interface, Command words).
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[4*]", "cmd_data[5*]", "cmd_data[60]", "cmd_data[61]"]
+reason = "bits 61:40 of a command word name no field and are ignored"
+
 # rst_n is asynchronous at the pin and passes a two-flop synchronizer
 [[crossing]]
 scheme = "reset"

@@ -7,7 +7,7 @@ its cost to mode decision. It is one flat hard macro in ASAP7 at 1.0 GHz (SS,
 0.63 V, 100 C), with eight fakeram7_64x256 window banks and one fakeram_256x128
 CTU memory.
 
-![placed bme](runs/bme_placed.png)
+![routed bme](runs/bme_routed.png)
 
 The specification is in doc/: the plan with the search, pipeline, floorplan and
 clocking (doc/plan.rst), the ports and words (doc/interface.rst), the
@@ -16,104 +16,108 @@ integration notes (doc/integration.rst) and the review table
 
 ## Status
 
-The design is not signed off, and no full `signoff run` has been made yet.
-The RTL, model and bench are complete, and the third pass of the flow (run
-R3, on the frozen RTL) has been placed, clock-tree built and globally routed
-at full size with no overflow. Its detailed route, limited to one iteration
-so that a first sign-off verdict could follow, had started but not finished at landing, so there is no routed database and no verdict. The RTL
-is frozen at d871568; a later RTL change needs a reason from a report, a
-review or a failing test.
+The design is not signed off. Run R3 of the frozen RTL (d871568) has gone
+through every stage to GDS and through the whole `signoff run
+signoff/bme.toml` (`make signoff`). Its first run ended SIGNOFF FAIL, with
+rtl, structure, routing, ir, drc, lvs, slack, clocks and electrical failing;
+the structure miss was mended at its cause, and every other miss stands in
+signoff/pending with its figure. The detailed route was limited to two router
+iterations (0 and 1) so that a verdict could follow, and it left 16,553
+violations; most misses follow from that, the rest from the clock tree's
+skew. Figures below are from R3 (RTL d871568, flow dbc50ad to detailed route,
+0d575cb for the ECO report and finish, sign-off configuration of this
+landing); runs/signoff.csv holds its recorded figures. The RTL is frozen at
+d871568 (doc/plan.rst, RTL freeze): a later RTL change needs a reason from a
+report, a review or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| search length | 110 cycles or fewer | 109 | signoff `--only bench` on d871568 |
-| block time, two pairs | 256 cycles or fewer | 215 | signoff `--only bench` on d871568 |
-| clock, SS 0.63 V 100 C | 1,000 ps | worst setup slack -100.0 ps after repair at global route (-1.7 ps after the tree, placement estimates) | R3 |
-| hold, SS and FF | met | met after the tree with 5,267 hold buffers; -19.4 ps (total -160.1 ps) after repair at global route, as the repair reports it with its 15 ps margin | R3 |
-| cells | about 50,000 (plan 70,000) | 73,989 at synthesis, 94,439 placed cells after repair at global route | R3 |
-| utilization | 52% at the floorplan | 52.8% | own check on R1's floorplan (the outline is unchanged) |
-| outline | 1.5:1, keep-out 20 x 20 um | die 262.926 x 176.58 um, core 258.606 x 172.26 um | R3 |
-| skew, all flops | 80 ps or less | 91 to 114 ps spread of flop clocks at SS in the tree step, clock wires estimated on M5 | R3 |
-| clock-gated flops | 85% or more | 99.1% | own check after the tree, R1 |
-| SLVT cells | 25% or less | 0.4% | own check after the tree, R1 |
-| memory clock lead at FF | 40 ps or more | 51 to 88 ps at SS in the tree step; not measured at FF | R3 |
-| global route overflow | none | 0 | R3 |
-| DRC | clean | not routed yet | R3 |
-| IR drop, power | 3% per rail | not measured yet | |
-| mutants | 85% of 30, 70% of 20 control | 26 of 30, 19 of 20 | signoff `--only mutants` on d871568 |
-| coverage | 90% lines and branches | 100% (590 lines, 210 branches) | signoff `--only coverage` on d871568 |
-
-Figures of run R3 come from the RTL of d871568 and the flow of dbc50ad;
-later commits change only documents and run records. Every run is listed in
-runs/README.md.
+| search length | 110 cycles or fewer | 109 | R3 sign-off, bench |
+| block time, two pairs | 256 cycles or fewer | 215 | R3 sign-off, bench |
+| setup, func | met at 1,000 ps | -403.9 ps at SS, -145.9 at TT, -33.9 at FF (1,039 endpoints at SS) | R3 sign-off |
+| setup, shift | met at 100 MHz | +6.42 ns at SS | R3 sign-off |
+| hold, func and shift | met | -39.8 ps at SS, -33.8 at TT, -30.2 at FF | R3 sign-off |
+| skew, all flops | 80 ps or less | 234.7 ps at SS, 191.3 ps at FF | R3, `make own-checks` |
+| port register skew | 50 ps or less | 119.5 ps at SS | R3 sign-off, clocks |
+| memory clock lead at FF | 40 ps or more | 54.2 to 82.6 ps; banks 6 and 7 22.0 and 22.4 ps | R3, `make own-checks` |
+| clock-gated flops | 85% or more | 97.1% | R3, `make own-checks` |
+| SLVT cells | 25% or less | 2.9% | R3, `make own-checks` |
+| utilization | 52% at the floorplan | 52.9% | R3, `make own-checks` |
+| cells | about 50,000 (plan 70,000) | 73,980 at synthesis, 94,439 placed | R3 sign-off |
+| outline | 1.5:1, keep-out 20 x 20 um | die 262.926 x 176.58 um, core 258.606 x 172.26 um | R3 sign-off |
+| power, workload | | 60.3 mW (memories 31.3, clock tree 6.1, leakage 1.3) at TT | R3 sign-off |
+| IR drop | 3% per rail | VDD 4.04% (28.3 mV) | R3 sign-off |
+| DRC | clean | 34,413 markers in 23 rules; router 67,199 markers, 2,615 shorts | R3 sign-off |
+| LVS | clean | 915 shorts; 10 M2 shapes missing from the GDS | R3 sign-off |
+| mutants | 85% of 30, 70% of 20 control | 86.7%, 95.0% | R3 sign-off |
+| coverage | 90% lines and branches | 100% | R3 sign-off |
+| scan | 16 chains | 16 chains of 486 to 487 flops shift | R3, `make scan-sim` |
 
 ## Closed
 
 * Specification, reference model, RTL of every unit at full size, and the
   self-checking bench of twelve runs, which passes on the RTL.
-* Coverage and mutant bars, and `signoff --early` on the placed database.
-* Placement, clock tree and global route of the full design with no overflow.
+* The flow from RTL to GDS, with stages that redo on content changes, an ECO
+  stage and the hand-off views (`make views`, checked by `make views-check`).
+* A full `make signoff` on a finished layout (R3): 19 sign-off checks pass
+  (lock, size, placement, design, bench, coverage, grid, equiv, crossings,
+  gatesim, parasitics, corners, macros, mutants, power, exceptions,
+  constrained, sdc, goals), and the own checks xcheck, scan-sim, views-check
+  and, of own-checks, gated share, SLVT share, floorplan utilization and the
+  leads of the CTU memory and banks 0 to 5.
 * The own checks that the sign-off command does not make, each seen to fail
   on a broken input: scan shift through all 16 chains (`make scan-sim`),
   skew, gated share, Vt mix, floorplan utilization and memory clock lead
   (`make own-checks`), the four-state run (`make xcheck`) and the hand-off
-  views (`make views-check`, views built by `make views`). The scan shift
-  passed on a placed database (16 chains of 486 to 487 flops), and the layout
-  checks and views have run on a database after the clock tree, not yet on a
-  routed one.
+  views (`make views-check`).
 * IR-drop feed points: each rail at its 15 bump sites of a 54 um grid on the
   M9 straps (the plan, Power).
-* Memory enables are held low during scan shift, so shift leaves the memory
-  contents unchanged.
+* Memory enables are held low during scan shift.
+* CI (`bash .ci/run`): 5 passed, 0 failed, 21 min 12 s on a clean clone of
+  17c62dc with an empty HOME and CI=true, its placement without the timing-
+  and routability-driven modes.
 
 ## Open
 
-* Detailed routing to convergence, the ECO stage on a routed database, fill,
-  GDS and the whole `signoff run signoff/bme.toml` with its verdict (through
-  `make signoff`, first with `SIGNOFF_ARGS=--record` to write
-  runs/signoff.csv). R3 had started but not finished at landing, so there is no routed database and no verdict. Opening the bank rows to
-  placement lowered no estimate: global route of R3 needed 20 extra
-  iterations for zero overflow and used 45.95% of M2 (R1 45.73%), so whether
-  detailed routing now converges is not known. A lower density (R3b, 0.45)
-  used more wire (M2 51.04%).
-* Setup at 1 GHz: -100.0 ps after repair at global route in R3, on 286
-  endpoints, the worst on the shuffle's tested views and the banks' write
-  data, that is on the paths between the memories and the middle band. The
-  memory clocks lead their registers by 51 to 88 ps at SS, which lengthens
-  every read path by as much.
-* Hold at global route in R3: the repair ended at -19.4 ps (margin
-  included) on registers that take bank read data, after standing at
-  -70.5 ps on window_banks/held[1].row_q[160] for most of its run, where the same
-  memory clock lead makes the read data arrive early while the path has no
-  setup slack to give. The memory lead and the read paths have to be
-  settled together: a smaller lead at the memory inputs only, or a register
-  stage on the read data.
-* The clock tree step builds a 645 ps median insertion (R2: 481 ps) and
-  leaves a 91 to 114 ps flop spread at SS, over the 80 ps target. The memory
-  clocks need a delay-matched branch of their own from the root, and the
-  ungated result registers must be clocked at the port registers' mean for
-  `res_ready` (-47.4 ps in R2).
-* Hold repair adds about 5,300 buffers after the tree (R3), most on scan
-  paths between flops of differently gated branches.
-* The memory clock lead at FF, skew, gated share and Vt mix have not been
-  measured by the own checks on an R3 database.
-* The CI run took 26 min 16 s on a clean clone of db240bd with an empty HOME
-  and CI=true (5 passed, 0 failed, beside R3's global route), over its
-  20-minute aim, because the flow to global placement
-  alone takes about 20 minutes.
+Each sign-off miss is a row of signoff/pending with its figure. In short:
+
+* Detailed routing does not converge yet. R3's router left 61,224
+  violations after iteration 0 and 16,553 after iteration 1, mostly M2
+  end-of-line keep-out, in 1.14 m of wire and 1.24 million vias; opening the
+  bank rows did not lower them (R1: 49,397 after iteration 0). The next pass
+  must run the router to convergence (DETAILED_ROUTE_END_ITERATION) and,
+  before that, lower the wire demand in the middle band, where the markers
+  cluster (runs/bme_routed.png). Sign-off's routing, drc, lvs, rtl and
+  electrical misses, and much of the setup loss, follow from the unfinished
+  route.
+* Setup: -403.9 ps at SS after extraction, against -100.0 ps estimated at
+  global route; the worst paths run from the sequencer through the shuffle
+  on detoured wires, and the banks' write data miss by up to 265 ps.
+* Clock tree: the branches balanced on estimated wires spread by 191 ps at FF
+  once routed (234.7 ps at SS); this gives the hold misses (-30.2 ps at FF,
+  between registers of window_banks), the port skew (119.5 ps), the clock
+  slew misses (136.5 ps at TT) and the short leads of banks 6 and 7
+  (22.0 and 22.4 ps). The memory clocks need a delay-matched branch of their
+  own; the ungated result registers must be clocked at the port registers'
+  mean.
+* The ECO stage's repair is off (ECO_REPAIR = 0). On R3 its setup repair
+  crashed (signal 11 in buffer removal) and then stopped with RSZ-0074; its
+  hold repair met hold with 295 buffers, but the incremental detailed
+  reroute reached 2,288,923 violations and 45.8 GB and was stopped.
+* IR drop: VDD 4.04% against 3%, with the router's shorts to the rails not
+  yet ruled out.
+* 10 M2 shapes of the database are missing from the GDS; not looked into.
+* The memory clock lead lengthens the budget of read paths and shortens
+  that of write data and addresses, and makes read data early at the read
+  registers (sign-off hold at SS: -39.8 ps from bank 3's rd_out into the
+  tested rows). The review row R9 stands unmet.
 * Five mutants survive, each recorded in doc/verification.rst.
 * Two small pieces of code are repeated in shape: the net walk of
   flow/checks/clock_gating.tcl and flow/checks/macro_lead.tcl, and the netlist
   writing of flow/views/netlist.tcl and tests/scan/write_netlist.tcl.
-* Equivalence, gate-level simulation, power, IR drop, DRC, LVS and the
-  timing checks of sign-off have not been run on a layout.
-* The ECO stage (flow/eco.tcl) has run its repair, legalisation and
-  global-route bookkeeping only on R1's globally routed database, with
-  placement estimates in place of extraction; its extraction and detailed
-  reroute have not run.
 * `make flow-image` with an `IMAGE_DB` in another work folder whose name is
   that folder's placed database reruns placement there from this tree's
-  settings (it happened once to R3b's folder, whose placed database survived).
+  settings.
 
 ## Tools
 
@@ -126,9 +130,9 @@ Icarus Verilog, KLayout and Python 3 with pytest.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff --only lock,design,bench,coverage,mutants`, the four-state Icarus run and its fault, the flow to global placement, `signoff --early` on the placed database and the floorplan check with its fault |
+| `make ci` | the test command: model tests, `signoff --only lock,design,bench,coverage,mutants`, the four-state Icarus run and its fault, the flow to placement (without its timing- and routability-driven modes), `signoff --early` on the placed database and the floorplan check with its fault |
 | `make bench` | every bench run on the RTL, outside sign-off |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | flow stages under build/flow, redone when their inputs' content changes; `route` is the detailed route, `eco` the repair on the routed database (flow/eco.tcl) and the filler cells |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | flow stages under build/flow, redone when their inputs' content changes; `route` is the detailed route, `eco` the extraction and, with ECO_REPAIR = 1, the repair on the routed database (flow/eco.tcl), then the filler cells |
 | `make signoff` | the flow to GDS, the views, `signoff run signoff/bme.toml`, then the own checks: `xcheck`, `scan-sim`, `own-checks`, `views-check` |
 | `make views` | the hand-off views under build/views (doc/handoff.rst) |
 | `make flow-image` | the layout picture of the placed design, or of `IMAGE_DB` |
