@@ -237,7 +237,13 @@ crossings, gatesim, parasitics, corners, macros, mutants (86.7% of all,
 
 The unread inputs are bits that the interface specification (Command words)
 names in no word and ignores; the configuration now lists them under
-`[[allow]]` with that reason, and the structure check passed in the next run.
+`[[allow]]` with that reason. A second run (`signoff run signoff/bme.toml -j
+6`, 18:25 to 19:25, same database) with signoff/pending ended::
+
+    PASS  structure    7 of 7 items passed, 107 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN bme (not signed off): 21 passed; open: rtl, routing, ir,
+    drc, lvs, slack, clocks, electrical
 Power on the workload: 60.3 mW in all, 31.3 mW of it in the memories, 6.1 mW
 in the clock tree, leakage 1.3 mW (TT, sign-off's default corner).
 

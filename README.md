@@ -21,7 +21,9 @@ through every stage to GDS and through the whole `signoff run
 signoff/bme.toml` (`make signoff`). Its first run ended SIGNOFF FAIL, with
 rtl, structure, routing, ir, drc, lvs, slack, clocks and electrical failing;
 the structure miss was mended at its cause, and every other miss stands in
-signoff/pending with its figure. The detailed route was limited to two router
+signoff/pending with its figure. The second run, with that list, ended
+`SIGNOFF OPEN bme (not signed off): 21 passed; open: rtl, routing, ir, drc,
+lvs, slack, clocks, electrical`. The detailed route was limited to two router
 iterations (0 and 1) so that a verdict could follow, and it left 16,553
 violations; most misses follow from that, the rest from the clock tree's
 skew. Figures below are from R3 (RTL d871568, flow dbc50ad to detailed route,
@@ -75,7 +77,8 @@ report, a review or a failing test.
 * Memory enables are held low during scan shift.
 * CI (`bash .ci/run`): 5 passed, 0 failed, 21 min 12 s on a clean clone of
   17c62dc with an empty HOME and CI=true, its placement without the timing-
-  and routability-driven modes.
+  and routability-driven modes; 24 min 41 s on c37c532 beside a sign-off
+  run of six threads.
 
 ## Open
 
