@@ -112,6 +112,10 @@ export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 20
 export ECO_SETUP_MARGIN = 45
 export ECO_HOLD_MARGIN = 5
+# R5's single round repaired setup to +45.5 ps on estimated wires and came out at
+# -28.3 ps (sign-off -6.5) with one slew pin once extracted. A second round repairs
+# on that extracted result; it routes nothing when the first left no miss.
+export ECO_ROUNDS = 2
 
 # routing and final report
 export MIN_ROUTING_LAYER = M2

@@ -1,15 +1,22 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ECO_FIGURES)
-load_design 5_2_route_drt.odb 5_1_grt.sdc
+# Round 1 reads the router's database, each later round the previous round's
+# routed and extracted result (ECO_INPUT, without its suffix).
+set round $::env(ECO_ROUND)
+set input $::env(ECO_INPUT)
+set prefix [expr {$round == 1 ? "" : "r$round "}]
+load_design $input.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 set block [ord::get_db_block]
-set out [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
+set out [open $::env(REPORTS_DIR)/5_4_eco.rpt [expr {$round == 1 ? "w" : "a"}]]
+set touched_file $::env(RESULTS_DIR)/5_4_eco_touched.txt
+file delete -force $touched_file
 
-eco_read_spef $::env(RESULTS_DIR)/5_2_route_drt.spef
-eco_figures $out before
+eco_read_spef $::env(RESULTS_DIR)/$input.spef
+eco_figures $out "${prefix}before"
 
 # master, place and nets of every instance
 proc footprints {block} {
@@ -39,10 +46,20 @@ proc wire_caps {names} {
   return $caps
 }
 
-if {!$::env(ECO_REPAIR)} {
-  puts $out "eco: repair off, database unchanged"
+# A later round with nothing to repair leaves the database as it is, and the
+# route session then has no net to route.
+set clean [expr {[sta::worst_slack -corner slow -max] >= 0 && [sta::worst_slack -corner slow -min] >= 0
+  && [sta::worst_slack -corner fast -min] >= 0 && [sta::max_slew_violation_count] == 0
+  && [sta::max_capacitance_violation_count] == 0}]
+if {!$::env(ECO_REPAIR) || ($round > 1 && $clean)} {
+  set line [expr {$::env(ECO_REPAIR) ? "eco: round $round, nothing to repair, database unchanged" : "eco: repair off, database unchanged"}]
+  puts $line
+  puts $out $line
   close $out
-  file copy -force $::env(RESULTS_DIR)/5_2_route_drt.odb $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+  file copy -force $::env(RESULTS_DIR)/$input.odb $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+  set channel [open $touched_file w]
+  puts $channel 0
+  close $channel
   return
 }
 
@@ -69,15 +86,15 @@ global_route -start_incremental
 
 # slew and capacitance
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-eco_figures $out design
+eco_figures $out "${prefix}design"
 
 # setup, then hold without leave to break setup
 # Buffer removal stays off: on R3's routed database it crashed (signal 11 in
 # UnbufferMove, after RSZ-0075 on a shuffle net).
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
-eco_figures $out setup
+eco_figures $out "${prefix}setup"
 repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-eco_figures $out hold
+eco_figures $out "${prefix}hold"
 set probe_repaired [wire_caps $probes]
 
 # only new and changed cells move in legalisation
@@ -140,7 +157,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set line "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added,\
+set line "eco: round $round, [expr {[llength [$block getInsts]] - [dict size $before]}] cells added,\
   [dict size $touched] nets rerouted"
 puts $line
 puts $out $line
@@ -148,3 +165,6 @@ global_route -end_incremental
 
 close $out
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+set channel [open $touched_file w]
+puts $channel [dict size $touched]
+close $channel

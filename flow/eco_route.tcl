@@ -1,5 +1,9 @@
-if {!$::env(ECO_REPAIR)} {
-  file copy -force $::env(RESULTS_DIR)/5_2_route_drt.odb $::env(RESULTS_DIR)/5_2_route.odb
+# no net changed (repair off, or a later round with nothing to repair)
+set channel [open $::env(RESULTS_DIR)/5_4_eco_touched.txt]
+set touched [string trim [read $channel]]
+close $channel
+if {$touched == 0} {
+  file copy -force $::env(RESULTS_DIR)/5_4_eco_repaired.odb $::env(RESULTS_DIR)/5_2_route.odb
   return
 }
 
@@ -13,7 +17,7 @@ set out [open $::env(REPORTS_DIR)/5_4_eco.rpt a]
 # neighbour). The error carries no pin name, so the router's log is copied to a
 # file, the named pins' nets lose their wires, and the router runs again.
 set drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-set messages $::env(LOG_DIR)/5_4_eco_route_messages.log
+set messages $::env(LOG_DIR)/5_4_eco_route_messages_r$::env(ECO_ROUND).log
 set arguments [list -output_drc $drc -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 for {set attempt 1} {1} {incr attempt} {
   file delete -force $drc

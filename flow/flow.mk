@@ -72,20 +72,32 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done $(FLOW_STAMPS)/route.hash
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb
 	touch $@
 
-# The ECO runs in four sessions: extraction of the router's database, repair,
-# detailed route of the changed nets, and extraction of the result. Each
-# session's time and peak memory go beside its log.
+# The ECO runs in rounds of four sessions: extraction of the input database,
+# repair, detailed route of the changed nets, and extraction of the result. Round
+# 1 reads the router's database, each later round the result of the one before;
+# a later round with nothing to repair routes nothing. Each session's time and
+# peak memory go beside its log.
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/bme/base
 FLOW_TIME := env time -f 'Elapsed time: %E[h:]min:sec. Peak memory: %MKB.' -o
+FLOW_ECO_ROUNDS := $(shell sed -n 's/^export ECO_ROUNDS *= *//p' flow/config.mk)
 
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/eco.hash
 	$(FLOW_TIME) $(FLOW_LOGS)/5_4_eco_extract.time $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) \
 	  RUN_LOG_NAME_STEM=5_4_eco_extract ECO_DATABASE=5_2_route_drt.odb ECO_SPEF=5_2_route_drt.spef
-	$(FLOW_TIME) $(FLOW_LOGS)/5_4_eco.time $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
-	$(FLOW_TIME) $(FLOW_LOGS)/5_4_eco_route.time $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) \
-	  RUN_LOG_NAME_STEM=5_4_eco_route
-	$(FLOW_TIME) $(FLOW_LOGS)/5_4_eco_check.time $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) \
-	  RUN_LOG_NAME_STEM=5_4_eco_check ECO_DATABASE=5_2_route.odb ECO_SPEF=5_2_route.spef ECO_LABEL=after
+	set -e; for round in $$(seq 1 $(FLOW_ECO_ROUNDS)); do \
+	  input=5_2_route_drt; suffix=; label=after; \
+	  if [ $$round -gt 1 ]; then \
+	    input=5_4_eco_r$${round}_input; suffix=_r$$round; label=r$${round}_after; \
+	    cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/$$input.odb; \
+	    cp $(FLOW_RESULTS)/5_2_route.spef $(FLOW_RESULTS)/$$input.spef; \
+	  fi; \
+	  $(FLOW_TIME) $(FLOW_LOGS)/5_4_eco$$suffix.time $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) \
+	    RUN_LOG_NAME_STEM=5_4_eco$$suffix ECO_ROUND=$$round ECO_INPUT=$$input; \
+	  $(FLOW_TIME) $(FLOW_LOGS)/5_4_eco_route$$suffix.time $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) \
+	    RUN_LOG_NAME_STEM=5_4_eco_route$$suffix ECO_ROUND=$$round; \
+	  $(FLOW_TIME) $(FLOW_LOGS)/5_4_eco_check$$suffix.time $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) \
+	    RUN_LOG_NAME_STEM=5_4_eco_check$$suffix ECO_DATABASE=5_2_route.odb ECO_SPEF=5_2_route.spef ECO_LABEL=$$label; \
+	done
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
