@@ -79,6 +79,8 @@ export CTS_ARGS = -repair_clock_nets -buf_list {$(CTS_BUF_LIST)}
 export BME_GATE_LOAD = 16
 export BME_GATE_SPAN = 30
 export BME_GATE_CELLS = ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+# leaf nets with more wire delay than this are split (flow/cts_post.tcl)
+export BME_LEAF_WIRE_PS = 15
 export BME_UNGATED_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
 export BME_MEMORY_GATE = ICGx8DC_ASAP7_75t_L
 export BME_MEMORY_GATE_OFFSET = 2.5

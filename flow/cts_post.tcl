@@ -188,6 +188,98 @@ foreach {macro gate registers} $memories {
 }
 estimate_parasitics -placement
 
+# leaf balance
+# A leaf of the H-tree sits at its tree point, not among its drivers. R5's
+# clkbuf_6_53 stood 45 um east of 17 of its 19 gates, whose clocks came 42 ps after
+# the buffer's output, against a median of 6 ps, and its flops were the latest of
+# the block. A leaf whose drivers' clocks come more than BME_LEAF_WIRE_PS after its
+# output is split at the widest gap between its drivers along the longer side:
+# each part gets a buffer at its centre (the leaf itself for the first, a copy on
+# the same input for the second), and the wire moves up to the lightly loaded net
+# above.
+proc leaf_wire {leaf} {
+  set output [clock_arrival [get_pins [$leaf getName]/Y] slow max]
+  set latest $output
+  foreach term [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$term isInputSignal]} {
+      set latest [expr {max($latest, [clock_arrival [get_pins [$term getName]] slow max])}]
+    }
+  }
+  return [expr {$latest - $output}]
+}
+proc centre {terms} {
+  set x 0
+  set y 0
+  foreach term $terms {
+    lassign [[$term getInst] getLocation] tx ty
+    set x [expr {$x + $tx}]
+    set y [expr {$y + $ty}]
+  }
+  return [list [expr {$x / [llength $terms]}] [expr {$y / [llength $terms]}]]
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set inner 0
+  foreach term [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$term isInputSignal] && [string match clkbuf_* [[$term getInst] getName]]} {
+      set inner 1
+    }
+  }
+  if {!$inner} {
+    lappend leaves $inst
+  }
+}
+set split 0
+foreach leaf $leaves {
+  set wire [leaf_wire $leaf]
+  if {$wire <= $::env(BME_LEAF_WIRE_PS)} {
+    continue
+  }
+  set sinks [lmap term [[[$leaf findITerm Y] getNet] getITerms] {
+    expr {[$term isInputSignal] ? $term : [continue]}
+  }]
+  set xs [lmap term $sinks {lindex [[$term getInst] getLocation] 0}]
+  set ys [lmap term $sinks {lindex [[$term getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+  }} $axis] $sinks]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex [[[lindex $sorted $i] getInst] getLocation] $axis] -
+                   [lindex [[[lindex $sorted [expr {$i - 1}]] getInst] getLocation] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  set first [lrange $sorted 0 [expr {$cut - 1}]]
+  set second [lrange $sorted $cut end]
+  if {[llength $first] < [llength $second]} {
+    lassign [list $second $first] first second
+  }
+  place_at $leaf {*}[centre $first]
+  if {[llength $second]} {
+    set copy [add_buffer [$leaf getMaster] "[$leaf getName]_split" [[$leaf findITerm A] getNet] {*}[centre $second]]
+    set net [[$copy findITerm Y] getNet]
+    foreach term $second {
+      $term disconnect
+      $term connect $net
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "cts: leaf %s, drivers' clocks %.1f ps after its output, split %d and %d, then %.1f and %.1f ps" \
+    [$leaf getName] $wire [llength $first] [llength $second] [leaf_wire $leaf] \
+    [expr {[llength $second] ? [leaf_wire $copy] : 0}]]
+  incr split
+}
+puts "cts: [llength $leaves] tree leaves, $split split"
+
 # driver balance
 # Each driver steps along its ladder toward the median flop arrival at SS, one cell a
 # round. It steps up past BME_CLOCK_SLEW_PS at its flops and down only below 60% of
