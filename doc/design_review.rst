@@ -161,12 +161,13 @@ implementation, and rows K from the review of the closure plan after run R3.
      - The memory gates sit beside their clock pins on a branch of their own
        off the root, and the register tree is one tree over the clock-gate
        copies placed at their flops.
-     - Run R5 (tree of run T2, an H-tree over the drivers): at the tree
-       stage the flops spread 69.6 ps at SS and 63.0 ps at FF and the leads
-       are 53.0 to 66.4 ps at FF; after routing (``make own-checks``)
-       80.8 and 73.8 ps and 44.0 to 66.2 ps. The leads and the FF spread
-       pass, the SS spread misses by 0.8 ps (signoff/pending). Run R4:
-       101.8 and 91.7 ps and 20.4 to 34.1 ps after routing.
+     - Run R6 (tree of run T2, an H-tree over the drivers, with late leaves
+       split): at the tree stage the flops spread 61.2 ps at SS and 38.5 ps
+       at FF and the leads are 53.0 to 66.4 ps at FF; after routing
+       (``make own-checks``) 75.2 and 57.7 ps and 51.3 to 75.2 ps, all
+       passing. Run R5, without the split: 80.8 ps at SS (a miss by 0.8 ps)
+       and 73.8 ps at FF after routing. Run R4: 101.8 and 91.7 ps and 20.4
+       to 34.1 ps after routing.
    * - K3
      - Register copies written side by side take the same D, clock and enable,
        and ``opt_merge`` in synthesis folds them into one flop again, so every
@@ -213,7 +214,9 @@ implementation, and rows K from the review of the closure plan after run R3.
      - minor
      - Stage times and peak memory are recorded per run, and the tree and
        wire-demand fixes bring the stages down.
-     - Run R5, from an empty build folder at 8 threads: synthesis to
-       global route in 36 min, detailed route 1 h 3 min (33.1 GB), ECO
-       about 45 min, finish and views 11 min, sign-off 18.5 min, 2 h 51 min
-       of make time in all, in four make invocations rather than one.
+     - Run R6, ``make signoff`` in one invocation from an empty build
+       folder at 8 threads: 3 h 38 min, peak 33.1 GB. Synthesis to global
+       route 29 min, detailed route 1 h 13 min, ECO in two rounds 1 h
+       22 min, finish, views, sign-off and own checks about 36 min (stage
+       table in the run's record). Run R5 took 2 h 51 min in four
+       invocations with one ECO round.

@@ -55,6 +55,18 @@ derates aside, so a model holds only the block's own delays:
 
 The integrator applies its own drivers, loads, port budgets and derates.
 
+Each model session prints the block's worst setup and hold slack before it
+writes the model. Without driving cells, an input port switches with no slew
+and no driver delay, so the hold of a fill input reads worse there than at
+sign-off. On R5's layout the SS session read hold of -8.0 ps on
+``ref_fill_data[174]`` into ``ref_loader/row_data_q[174]``; sign-off reads
++12.5 ps on the same path, where the BUFx2 of the constraints adds 19.4 ps at
+the port and slows the buffer after it by 12.1 ps (build/views/logs and
+sign-off's SS hold report of R5, both read). The model's hold arcs on the
+inputs are therefore stated for an ideal driver, and the integrator's own
+driver adds to them. The -10.5 ps that the R4 session read is taken to be the
+same effect; that path was not reported.
+
 Both rules were measured on an experimental database taken after clock tree
 synthesis, before run C2 (not routed, parasitics estimated from placement). The figures
 show the two effects and are not the block's final timing. Clock-to-output is

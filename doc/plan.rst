@@ -304,7 +304,14 @@ The tree builder then balances an H-tree over the drivers, without sink
 clustering, down to about 15 drivers a leaf, and builds nothing below them, so
 that all branches have the same depth and need no delay padding. A BUFx16f
 beside the clock pin drives the wire to the tree root and the memory lines.
-After the tree, each driver moves one size up or down per round, for four
+The H-tree puts each leaf buffer at its tree point, which can lie away from its
+drivers: in R5, 17 of the 19 gates of one leaf stood 45 um west of it, and
+their clocks came 40 ps after the leaf's output, against a median of 6 ps. A
+leaf whose drivers' clocks come more than 15 ps after its output is therefore
+split at the widest gap between its drivers along its longer side, each part
+with a buffer at its centre (the leaf itself, and a copy on the same input), so
+that the long wire moves to the lightly loaded net above. After the tree, each
+driver moves one size up or down per round, for four
 rounds, toward the median flop arrival at SS. A driver still two steps early
 that cannot move down gets a BUFx2 in front, because a gate with one or two
 flops arrives up to 30 ps before a full group. A gate that is clocked by
@@ -321,11 +328,14 @@ tree                           BUFx16f, BUFx12, BUFx8 (LVT), H-tree
                                without clustering, wires estimated on M5
 balance                        8 ps steps, clock slew at most 60 ps at SS,
                                BUFx2 delay stages
+leaf split                     drivers' clocks over 15 ps after the leaf
 =============================  ==========================================
 
-In run R5 (placement parasitics, wires on M5) the flop clocks arrive between
-330.3 and 399.9 ps at SS (median 363.5) and between 229.1 and 292.1 ps at
-FF, so they spread over 69.6 and 63.0 ps at the tree stage. The insertion
+In run R6 (placement parasitics, wires on M5) three leaves are split, and the
+flop clocks arrive between 330.3 and 391.5 ps at SS (median 363.7) and between
+229.1 and 267.6 ps at FF, so they spread over 61.2 and 38.5 ps at the tree
+stage (R5, without the split: 69.6 and 63.0 ps). The earliest flop
+arrives at 330.3 ps in both runs; the split moved only the late end. The insertion
 delay is higher than the 300 ps aimed at, because the memory leads below set
 it. The far banks need about 240 ps at SS from the pin to their clocks
 (about 250 um of line and the gate), so a lead of 55 ps at FF, about 92 ps at
@@ -390,8 +400,9 @@ bank 7     251.8        53.0         98.4         24.4
 
 Every lead is above the 40 ps target at this stage, and seven of the nine stay
 short of the 65 ps aim once the rounds end (bank 7 at 53.0 ps). Every input
-keeps at least 98.4 ps of setup at SS. The routed leads are given with run R5's
-record.
+keeps at least 98.4 ps of setup at SS. Run R6 gives the same clocks and leads
+at this stage. After routing (``make own-checks`` on R6) the leads at FF are
+51.3 ps (bank 4) to 75.2 ps (CTU memory); the run's record gives each.
 
 Reset and scan
 ~~~~~~~~~~~~~~
