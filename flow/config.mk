@@ -114,10 +114,15 @@ export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 20
 export ECO_SETUP_MARGIN = 45
 export ECO_HOLD_MARGIN = 5
+# signal wire RC of the nets that the ECO's slew and capacitance repair changes, over the
+# platform's (flow/eco.tcl)
+export ECO_WIRE_RES_SCALE = 1.5
+export ECO_WIRE_CAP_SCALE = 2.0
 # R5's single round repaired setup to +45.5 ps on estimated wires and came out at
 # -28.3 ps (sign-off -6.5) with one slew pin once extracted. A second round repairs
-# on that extracted result; it routes nothing when the first left no miss.
-export ECO_ROUNDS = 2
+# on that extracted result, a third on the second's (R6's second left 13 slew pins
+# in the flow's reading); a round routes nothing when the one before left no miss.
+export ECO_ROUNDS = 3
 
 # routing and final report
 export MIN_ROUTING_LAYER = M2

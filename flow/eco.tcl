@@ -48,7 +48,10 @@ proc wire_caps {names} {
 
 # A later round with nothing to repair leaves the database as it is, and the
 # route session then has no net to route.
-set clean [expr {[sta::worst_slack -corner slow -max] >= 0 && [sta::worst_slack -corner slow -min] >= 0
+eco_func_mode 1
+set setup_met [expr {[sta::worst_slack -corner slow -max] >= 0}]
+eco_func_mode 0
+set clean [expr {$setup_met && [sta::worst_slack -corner slow -min] >= 0
   && [sta::worst_slack -corner fast -min] >= 0 && [sta::max_slew_violation_count] == 0
   && [sta::max_capacitance_violation_count] == 0}]
 if {!$::env(ECO_REPAIR) || ($round > 1 && $clean)} {
@@ -84,14 +87,43 @@ set probe_caps [wire_caps $probes]
 est::set_parasitics_src placement
 global_route -start_incremental
 
-# slew and capacitance
+# The slew and capacitance repair estimates the nets that it changes with the
+# platform's signal wire RC times ECO_WIRE_RES_SCALE and ECO_WIRE_CAP_SCALE. On
+# R6's routed and extracted database (5,831 nets of 40 um and more,
+# flow/probes/wire_rc.tcl), routed wire capacitance was 1.24 times the estimate
+# at the median and 1.57 at the 90th percentile, and none of the four pins over
+# 320 ps was estimated over it; with R x1.5 and C x2.0 the 99th percentile is
+# 1.04 for capacitance and 1.06 for slew, and all four are estimated over
+# 320 ps. R6's ECO had inserted buffers whose routed wires then broke the slew
+# limit (wire15791: 49.5 fF routed on 10 loads 108 um away). Setup and hold
+# repair go back to the platform's RC: with the scale kept, every net around a
+# resized driver read about twice its extracted delay, and on R6's database the
+# setup repair went from -45.8 to -271 ps in 700 moves without converging.
+set scene [sta::cmd_scene]
+set platform_rc [list [expr {[est::wire_signal_resistance $scene] * 1e-9}] [expr {[est::wire_signal_capacitance $scene] * 1e9}]]
+proc eco_wire_rc {out resistance capacitance} {
+  set_wire_rc -signal -resistance $resistance -capacitance $capacitance
+  set scene [sta::cmd_scene]
+  set line [format "eco: changed nets estimated at %.2f ohm/um and %.4f fF/um" \
+    [expr {[est::wire_signal_resistance $scene] * 1e-6}] [expr {[est::wire_signal_capacitance $scene] * 1e9}]]
+  puts $line
+  puts $out $line
+}
+eco_wire_rc $out [expr {[lindex $platform_rc 0] * $::env(ECO_WIRE_RES_SCALE)}] \
+  [expr {[lindex $platform_rc 1] * $::env(ECO_WIRE_CAP_SCALE)}]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 eco_figures $out "${prefix}design"
+eco_wire_rc $out {*}$platform_rc
 
-# setup, then hold without leave to break setup
+# setup in sign-off's func mode (scan_en held at 0, eco_figures.tcl), then hold
+# with scan_en free and without leave to break setup. R6's round 1 repaired the
+# flow's scan_en to clock gate SE paths at 1 GHz and cloned the test-enable
+# tree, whose routed wires then broke the slew limit (clone15919 to 15921).
 # Buffer removal stays off: on R3's routed database it crashed (signal 11 in
 # UnbufferMove, after RSZ-0075 on a shuffle net).
+eco_func_mode 1
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+eco_func_mode 0
 eco_figures $out "${prefix}setup"
 repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 eco_figures $out "${prefix}hold"

@@ -49,6 +49,19 @@ proc eco_slack {corner kind} {
   return $value
 }
 
+# Setup is read as sign-off's func mode reads it, with scan_en held at 0: the
+# flow's constraints leave scan_en free at 1 GHz (flow/constraints.tcl), and the
+# clock gates' SE pins then read a miss that no sign-off mode has (R6 round 1:
+# -119.8 ps in the flow's reading, +6.45 ps with scan_en at 0). Hold and the
+# electrical figures are read with scan_en free, so that the shift paths count.
+proc eco_func_mode {on} {
+  if {$on} {
+    set_case_analysis 0 [get_ports scan_en]
+  } else {
+    unset_case_analysis [get_ports scan_en]
+  }
+}
+
 proc eco_figures {out label} {
   set slvt 0
   set cells 0
@@ -62,8 +75,11 @@ proc eco_figures {out label} {
       incr slvt
     }
   }
-  set line [format "%-6s setup SS %7.1f (TNS %8.1f, %d endpoints)  hold SS %6.1f  hold FF %6.1f  slew %d  cap %d  cells %d (SLVT %.1f%%)" \
-    $label [eco_slack slow max] [total_negative_slack -corner slow -max] [sta::endpoint_violation_count max] \
+  eco_func_mode 1
+  set setup [list [eco_slack slow max] [total_negative_slack -corner slow -max] [sta::endpoint_violation_count max]]
+  eco_func_mode 0
+  set line [format "%-6s func setup SS %7.1f (TNS %8.1f, %d endpoints)  hold SS %6.1f  hold FF %6.1f  slew %d  cap %d  cells %d (SLVT %.1f%%)" \
+    $label {*}$setup \
     [eco_slack slow min] [eco_slack fast min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
     $cells [expr {100.0 * $slvt / $cells}]]
   puts $line
