@@ -27,6 +27,10 @@ bme.spef       SS, TT and FF       copy of the flow's extraction
                                    (``6_final.spef``)
 bme_func.sdc                       constraints/bme_func.sdc as committed
 bme_shift.sdc                      constraints/bme_shift.sdc as committed
+bme_scan.def                       flow/views/scan.py, the scan chains in shift
+                                   order as traced in bme.v
+bme_scan.stil                      flow/views/scan.py, the shift protocol and
+                                   the chains as traced in bme.v
 =============  ==================  ==============================================
 
 The kit has one set of extraction rules, so the one SPEF serves every corner.
@@ -103,22 +107,100 @@ the block's own obstruction in that corner. Signal pins lie on M4 at the west
 and east edges. The supply pins ``VDD`` and ``VSS`` are the M9 straps, and the
 SoC grid joins them there.
 
+Scan description
+----------------
+
+The chains are traced in bme.v by the tracer of the scan shift simulation
+(tests/scan/check_chains.py), which follows each ``scan_out[i]`` back through
+buffers and inverters to ``scan_in[i]``. No description is written when a
+chain ends anywhere else or a scan flop is on no chain.
+
+bme_scan.def holds the chains as a DEF ``SCANCHAINS`` section, with the design
+name and units of the layout. Each chain starts at the pin ``scan_in[i]``,
+stops at the pin ``scan_out[i]`` and lists its flops in shift order as
+``ORDERED`` cells, each with ``SI`` as its input and ``QN`` as its output.
+Instance names are escaped as in the flow's own DEF. Every chain is a
+partition of its own, so that a reordering tool cannot move flops from one
+chain to another and change the lengths that the STIL file gives. OpenROAD's
+DEF reader also fails on a chain without a partition.
+
+bme_scan.stil is a STIL 1.0 protocol file. It declares ``clk``, ``rst_n``,
+``scan_en`` and the scan ports, and gives every chain as a ``ScanChain`` with
+its ``ScanLength``, ``ScanIn``, ``ScanOut`` and ``ScanInversion``. The
+``load_unload`` procedure holds ``scan_en`` and ``rst_n`` at 1 and shifts all
+chains together, one ``clk`` pulse a cycle. The ``test_setup`` macro sets the
+same levels and gives two pulses, which release the reset synchronizer, whose
+two flops are on no chain. The file holds no patterns and no capture
+procedure, and the functional inputs are not part of it (the shift simulation
+holds them at 0).
+
+The one waveform table (``shift``) has a period of 10 ns:
+
+=============================  ===========
+event                          time (ns)
+=============================  ===========
+inputs applied                 0
+``scan_out`` strobed           5
+``clk`` rises                  7
+``clk`` falls                  9
+=============================  ===========
+
+An input therefore changes 3 ns after the rising edge and ``scan_out`` is
+strobed 2 ns before the next one, inside the budgets of the shift
+constraints.
+
+The chains traced in R6's finished layout hold 8,746 flops in all. A chain
+inverts where its length is odd, because each SDFH flop has only ``QN``.
+
+=====  =====  =========  =====  =====  =========
+chain  flops  inversion  chain  flops  inversion
+=====  =====  =========  =====  =====  =========
+0      550    0          8      544    0
+1      549    1          9      551    1
+2      545    1          10     548    0
+3      546    0          11     537    1
+4      556    0          12     550    0
+5      544    0          13     544    0
+6      540    0          14     556    0
+7      553    1          15     533    1
+=====  =====  =========  =====  =====  =========
+
+The DEF was read back with ``read_def -incremental`` onto R6's database, and
+OpenROAD found all 16 chains and 8,746 scan instances. No STIL reader is
+installed, so bme_scan.stil has been read only by ``make views-check``.
+
 Checks
 ------
 
 ``make views-check`` fails when a view is missing or empty, when the pins of
 the LEF and the ports of either netlist differ in name or direction, or when
-the pins of a timing model differ from the ports of bme_pg.v.
+the pins of a timing model differ from the ports of bme_pg.v. It also fails
+when the scan description does not hold the specification's number of
+chains, when a chain does not run from ``scan_in[i]`` to ``scan_out[i]`` or
+names a port that the LEF lacks, when a cell of a chain is not a scan flop of
+bme.v or is on two chains, when the DEF and the STIL file differ in a chain's
+length or ports, when the chains do not hold every scan flop of bme.v, or
+when the STIL file lacks its period or the levels held in ``load_unload``. A
+line of the DEF, or of the STIL file's ``ScanStructures``, that the check
+does not recognize is a failure.
+
 ``make views-check-bad`` runs the same check on a damaged copy of the views,
 made by tests/cases/views_bad.tcl. In that copy the fast model is empty, the
 shift constraints are missing, ``res_valid`` is dropped from the LEF and
-``scan_out[15]`` is renamed there. The target passes only if each of these
-faults is reported.
+``scan_out[15]`` is renamed there, chain 3 is dropped from the DEF and the
+length of chain 7 in the STIL file is one flop too long. The target passes
+only if each of these faults is reported, and also the missing
+``scan_out[15]`` of chain 15.
 
 On R4's finished layout (``VIEWS_DB`` set to its ``6_final.odb``) all ten
 views were built with one thread a session, ``make views-check`` passed with
 574 pins in every view that has supply pins, and ``make views-check-bad``
 reported each fault.
+
+On R6's finished layout (``VIEWS_DB`` set to its ``6_final.odb``) all twelve
+views were built with four threads a session. ``make views views-check
+views-check-bad`` took 4 min 10 s, the check passed with 574 pins and 16
+chains of 8,746 flops, and the check of the damaged copy reported each fault.
 
 ``VIEWS_DB`` names another database, with its GDS and SPEF beside it
 (``VIEWS_GDS`` and ``VIEWS_SPEF`` otherwise). The flow is then not run, and a

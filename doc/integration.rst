@@ -206,6 +206,10 @@ synchronizer flops are left out). Shift setup has 6.42 ns of slack at SS. In
 functional mode ``scan_en`` must be held low and ``scan_in`` is ignored. The
 capture cycle has not been simulated.
 
+The chains in shift order and the shift protocol are handed over as
+bme_scan.def and bme_scan.stil, traced in the netlist view (Hand-off views,
+section Scan description).
+
 Open items
 ----------
 

@@ -284,5 +284,6 @@ swapped to it, a tenth bank added to the floorplan, every memory clock moved
 to the leaf of the latest flop) and passes only if each check fails.
 
 ``make views-check`` holds the hand-off views to being present, not empty and
-with the same pins in the LEF and the netlist. ``make views-check-bad``
+with the same pins in the LEF and the netlist, and the scan description to the
+chains and scan flops of the netlist. ``make views-check-bad``
 damages a copy and passes only if each fault is reported.

@@ -211,7 +211,8 @@ def trace(options):
     chains = []
     owner = {}
     for index, port in enumerate(outputs):
-        chain = {"index": index, "flops": [], "inverting": False, "problem": None}
+        chain = {"index": index, "scan_in": None, "scan_out": port, "flops": [], "outputs": [],
+                 "inverting": False, "problem": None}
         net = root(netlist.aliases, port)
         inversions = 0
         while True:
@@ -225,6 +226,7 @@ def trace(options):
                 expected = inputs[index] if index < len(inputs) else None
                 if pin != expected:
                     chain["problem"] = f"starts at {pin}"
+                chain["scan_in"] = pin
                 break
             cell = cells[netlist.instances[instance][0]]
             if cell["kind"] != "scan_flop":
@@ -235,9 +237,11 @@ def trace(options):
                 break
             owner[instance] = index
             chain["flops"].append(plain(instance))
+            chain["outputs"].append(pin)
             inversions += cell["outputs"][pin]
             net = design.net(instance, "SI")
         chain["flops"].reverse()
+        chain["outputs"].reverse()
         chain["inverting"] = inversions % 2 == 1
         chains.append(chain)
 

@@ -66,7 +66,7 @@ by unit and the lane operand hold in doc/power.rst are of R4's layout.
   each costing exactly one stall cycle (design review K1).
 * The flow from RTL to GDS with stages that redo on content changes, and the
   hand-off views (`make views`, checked by `make views-check`), with timing
-  models at SS, TT and FF.
+  models at SS, TT and FF and the scan chains as DEF and STIL.
 * `make signoff` from an empty build folder in one invocation, 3 h 38 min at
   8 threads (R6); placement repeats byte for byte between runs at the same
   thread count (R5 and R6).
