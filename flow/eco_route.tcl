@@ -49,9 +49,10 @@ for {set attempt 1} {1} {incr attempt} {
     if {$violations == 0 || $attempt == 3} {
       break
     }
+    # the report gives database names, brackets escaped
     set names {}
     foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-      lappend names [string map {\\ ""} $name]
+      lappend names $name
     }
     set rerouted [eco_wire_destroy $block [lsort -unique $names]]
     if {$rerouted == 0} {
