@@ -4,8 +4,9 @@ Integration notes
 bme is delivered as a hard macro with GDS, LEF, a netlist, Liberty timing
 models at SS, TT and FF, SPEF, the SDC of each mode and its power figures. It
 has one clock, ``clk``, and one asynchronous reset, ``rst_n``. The block is
-not signed off. Figures in these notes are from run R4 (RTL 0449640, flow
-54d849c) unless marked, and the open items are listed at the end.
+not signed off. Figures in these notes are from run R6 (RTL 0449640, flow
+9144c91), the latest finished layout, unless marked, and the open items are
+listed at the end.
 
 Placement in the SoC
 --------------------
@@ -31,30 +32,32 @@ Pins
 
 Every signal pin is on M4 at the die edge (x = 0.042 um on the west edge and
 x = 262.884 um on the east edge). Ports of different groups interleave where
-their ranges overlap. The positions are those of R4's layout.
+their ranges overlap. The positions are those of R6's layout, read from its
+LEF view (the pins are placed at the floorplan, which R5 to R7 share byte for
+byte).
 
 =================  =====  ====  ==================
 port               width  edge  y range (um)
 =================  =====  ====  ==================
-ref_fill_data      256    west  21.516 to 107.628
-scan_in            16     west  26.028 to 154.668
+scan_in            16     west  26.604 to 153.708
+ref_fill_data      256    west  29.580 to 100.716
+ref_fill_addr      9      west  84.876 to 100.620
 clk                1      west  89.196
-ctu_fill_data      128    west  103.404 to 135.948
-ref_fill_addr      9      west  103.596 to 111.468
-ref_fill_valid     1      west  107.820
-ref_fill_ready     1      west  109.260
-rst_n              1      west  123.660
-ctu_fill_addr      8      west  124.236 to 132.300
-ctu_fill_valid     1      west  125.676
-ctu_fill_ready     1      west  128.364
-cmd_data           64     west  155.532 to 175.788
-cmd_ready          1      west  156.300
-cmd_valid          1      west  157.452
-scan_en            1      west  166.860
-scan_out           16     east  27.276 to 126.540
-res_valid          1      east  140.268
-res_data           64     east  141.996 to 154.572
-res_ready          1      east  143.052
+ref_fill_valid     1      west  101.100
+ctu_fill_data      128    west  101.292 to 131.916
+ref_fill_ready     1      west  102.924
+rst_n              1      west  123.372
+ctu_fill_addr      8      west  133.356 to 136.812
+ctu_fill_valid     1      west  134.316
+ctu_fill_ready     1      west  135.468
+cmd_data           64     west  149.580 to 175.788
+cmd_valid          1      west  165.708
+cmd_ready          1      west  166.956
+scan_en            1      west  170.028
+scan_out           16     east  27.372 to 154.572
+res_data           64     east  118.572 to 134.220
+res_valid          1      east  125.772
+res_ready          1      east  125.964
 =================  =====  ====  ==================
 
 The east pins stay below the keep-out. The clock pin is at the middle of the
@@ -93,11 +96,13 @@ cycle in which it is high, so its budget ends at those registers.
 ``rst_n`` has no budget, only a 500 ps bound from the clock edge to the first
 synchronizer stage.
 
-Sign-off on R4 reads the port registers' clock at a mean of 294.5 ps at SS,
-223.1 ps at TT and 185.7 ps at FF, with a port skew of 37.0 ps at SS (33.4 ps
-at TT and FF, limit 50 ps). The tightest output is ``ctu_fill_ready`` from the
-reset synchronizer, with 15.1 ps of setup slack at SS. The worst hold paths
-at SS and TT start at ``ref_fill_data`` pins (23.2 and 14.1 ps).
+Sign-off on R6 reads the port registers' clock at a mean of 347.4 ps at SS,
+280.0 ps at TT and 244.7 ps at FF, with a port skew of 25.1 ps at SS (24.4 ps
+at TT and 23.8 ps at FF, limit 50 ps). The tightest output is
+``ctu_fill_ready`` from the reset synchronizer, with 96.2 ps of setup slack at
+SS. The worst hold paths at SS and TT start at input pins
+(``ref_fill_data[119]`` with 13.1 ps, ``cmd_data[5]`` with 11.2 ps), and the
+worst at FF is ``scan_in[15]`` into a scan input (1.5 ps).
 
 Clock
 -----
@@ -107,25 +112,25 @@ clock gate or clock buffer. Each memory is clocked through its own gate on a
 branch of its own, which is meant to lead the registers that drive the memory.
 
 ========================================  ===============  ===============
-figure (R4, ps)                           SS               FF
+figure (R6, ps)                           SS               FF
 ========================================  ===============  ===============
-flop clock arrival (own check)            265.7 to 367.4   154.4 to 246.1
-flop skew (own check, target 80)          101.8            91.7
-memory clock lead over its registers                       20.4 to 34.1
+flop clock arrival (own check)            345.3 to 420.5   243.4 to 301.2
+flop skew (own check, target 80)          75.2             57.7
+memory clock lead over its registers                       51.3 to 75.2
                                                            (target 40)
 ========================================  ===============  ===============
 
-Sign-off reads a clock skew of 92.9 ps and a clock slew at the flops of
-48.2 ps at TT (limit 60 ps). The timing models, each written in its corner's own
-session from R4's layout and extraction, give the insertion delay of ``clk``
+Sign-off reads a clock skew of 68.0 ps and a clock slew at the flops of
+41.9 ps at TT (limit 60 ps). The timing models, each written in its corner's own
+session from R6's layout and extraction, give the insertion delay of ``clk``
 as ``min_clock_tree_path`` and ``max_clock_tree_path`` (ps):
 
 =====  ==================  ==================
 model  least (rise, fall)  most (rise, fall)
 =====  ==================  ==================
-SS     168.7, 175.3        306.3, 320.3
-TT     135.4, 142.8        249.7, 268.2
-FF     116.4, 123.7        219.0, 238.4
+SS     220.0, 233.2        389.8, 414.0
+TT     174.4, 180.9        318.1, 342.3
+FF     136.8, 139.4        281.9, 307.8
 =====  ==================  ==================
 
 A top-level tree should be balanced to the port registers' mean arrival
@@ -201,8 +206,10 @@ Scan is full scan on SDFH flops, in 16 chains from ``scan_in[i]`` to
 ``rst_n`` is held high and ``clk`` runs at 100 MHz. ``scan_en`` is also the
 test enable of every clock gate, memory gates included, and holds every
 memory's own enable low. The flops have only an inverted output, so each flop
-inverts the shifted data. R4's chains hold 532 to 557 flops (the two
-synchronizer flops are left out). Shift setup has 6.42 ns of slack at SS. In
+inverts the shifted data. R6's chains hold 533 to 556 flops (the two
+synchronizer flops are left out). Shift setup has 458.8 ps of slack at SS,
+on the path from ``rst_n`` to the first synchronizer stage, and 6.50 ns on
+the outputs. In
 functional mode ``scan_en`` must be held low and ``scan_in`` is ignored. The
 capture cycle has not been simulated.
 
@@ -213,27 +220,24 @@ section Scan description).
 Open items
 ----------
 
-The block is not signed off (``SIGNOFF OPEN``, 25 checks passed). What is
-open at the hand-off:
+The block is not signed off (R6: ``SIGNOFF OPEN``, 28 checks passed). What
+is open at the hand-off:
 
 ===================================  ====================================
-item                                 R4 figure
+item                                 R6 figure
 ===================================  ====================================
-setup at SS                          -55.1 ps on 80 endpoints (sequencer
-                                     ``held_shift`` into the shuffle)
-slew and capacitance                 238 pins over 320 ps at SS (worst
-                                     401.7 ps), one pin at 25.92 fF
-                                     against 23.04 fF
-flop skew (own check, target 80 ps)  101.8 ps at SS, 91.7 ps at FF
-memory clock lead (target 40 ps)     20.4 to 34.1 ps at FF
-rtl check                            2,005 of 8,594 registers and 52
-                                     memory inputs not matched or
-                                     different
+slew                                 12 pins over 320 ps at SS (worst
+                                     ``sequencer/tested_shift[19]/D`` at
+                                     413.7 ps), none over in capacitance
+ECO route                            stops on one M3 spacing marker at
+                                     bank 2's edge in the next run (R7),
+                                     whose flow removes the slew misses
+                                     after one round in its own
+                                     extraction
 power of the logic                   an upper estimate from propagated
                                      activity (power notes, Limits)
 ===================================  ====================================
 
-Hold in the functional mode is met at every corner on R4 (23.2 ps at SS,
-3.3 ps at FF). The memory clock lead is short of its target, so the memories'
-hold at FF rests on the wire and clock-to-output of the driving registers as
-well.
+Setup and hold in the functional mode are met at every corner on R6 (setup
+6.4 ps at SS, hold 13.1 ps at SS and 1.5 ps at FF), and every memory clock
+leads its registers by at least 51.3 ps at FF.

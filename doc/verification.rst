@@ -93,27 +93,6 @@ engine and not the fill sets the block time.
 Coverage and mutants
 --------------------
 
-mutant                                       reading
-===========================================  ================================
-lane 0 reset stuck at 0                      leftover lane contents are
-                                             always replaced before the next
-                                             job's first row reaches the
-                                             accumulator
-lane 4 accumulator gate on the inverted      moves the update by half a cycle
-clock edge                                   in zero-delay simulation only
-``setup_pending`` stuck at 1 in its clear    the setup registers reload the
-assignment in the sequencer                  same values from unchanged
-                                             vectors
-===========================================  ================================
-
-All three look unobservable at the ports, but that was reasoned and not
-proved. The command set aside 14 mutants by its rule, without proof. In a
-separate run on the RTL with the register copies alone, the command marked
-the result port's ``head_from_tail[1]`` stuck at 1 as proved equivalent,
-while a reading of the RTL suggests that a result entering an empty port
-would then take the tail register's stale cost. That verdict has not been
-checked with a directed case.
-=======
 ``signoff run --only lock,design,bench,coverage,mutants`` on the RTL of commit
 b4786fd, with the runs above, reached 730 of 730 lines and 283 of 283 branches,
 and caught 27 of 30 mutants over all modules (90 %, two more proved
@@ -201,7 +180,9 @@ only the mutated copy has updated. The lane logic then stands twice in the
 model, and the induction did not finish: a run at depth 2 was stopped after
 43 minutes and one at depth 1 after 59 minutes, both still in the induction
 step, and a PDR run (ABC) on the merged model was still refining its fourth
-frame after ten minutes. The mutant therefore stays listed as a survivor. The
+frame after ten minutes. A later PDR run on the same model (ABC, after
+``&scorr``) ended undecided at its limit of 16,000 s, in its sixth frame. The
+mutant therefore stays listed as a survivor. The
 reading behind it is that the mutated copy reloads the iteration setup and the
 rate pipeline in every cycle that is not stalled, from vectors that change only
 at a job start or a vector update, and that no stage it feeds is read before

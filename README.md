@@ -30,6 +30,15 @@ ended `SIGNOFF OPEN bme (not signed off): 28 passed; open: electrical` in
 first run wrote. Figures below are from R6's sign-off runs and its own checks
 unless marked.
 
+Run R7 (runs/R7_eco_func_mode_wire_rc.rst) took the ECO change that targets
+R6's slew misses through the same stages. After one ECO round its routed
+database read no slew or capacitance pin over the limit in the flow's
+extraction (R6: 19), setup -1.1 ps on one endpoint in the functional mode and
+hold +1.0 ps at FF. Its route then ended with one M3 spacing marker at the
+edge of bank 2 in each attempt, so the stage stopped and R7 has no finished
+layout or sign-off run. The flow at the head of main is R7's, which stops
+there as well.
+
 | target | specification | measured | run |
 |---|---|---|---|
 | search length | 110 cycles or fewer | 109 | R6 sign-off, bench |
@@ -98,19 +107,27 @@ by unit and the lane operand hold in doc/power.rst are of R4's layout.
 Each miss is a row of signoff/pending with its R6 figure.
 
 * Slew: 12 pins over 320 ps at SS (10 at TT, 11 at FF), worst
-  `sequencer/tested_shift[19]/D` at 413.7 ps (R5: 1 pin). They sit on long
-  wires behind buffers that the ECO's own repair added, estimated from
-  placement and slower once routed. The ECO also repairs setup on
-  `scan_en` paths that sign-off holds constant (round 1 cloned the test
-  enable tree). The next change is to judge the ECO's setup repair in
-  sign-off's modes and to estimate its changed nets from an incremental
-  global route (R6 record, Next).
+  `sequencer/tested_shift[19]/D` at 413.7 ps (R6; R5: 1 pin). They sit on
+  long wires behind buffers that R6's ECO added, estimated from placement
+  and slower once routed, and on the test-enable tree that it cloned to
+  repair `scan_en` paths that sign-off holds constant. The ECO now repairs
+  setup in the functional mode and estimates the nets that its slew repair
+  makes at 1.5 times the resistance and twice the capacitance (measured on
+  R6 by flow/probes/wire_rc.tcl). R7 shows 0 slew pins after one round in
+  the flow's extraction, not yet at sign-off.
+* The ECO's route stops on one M3 spacing marker between bank 2's bottom
+  edge and its read data net `window_banks/read_data[1373]`, which the
+  router rerouted as a neighbour of changed nets (R7, three attempts, each
+  ending at one marker). Until that is fixed, `make signoff` stops in the
+  ECO stage. The next step is to keep ECO reroutes off the memories' edges
+  and try it on R7's routed database before a full run (R7 record, Next).
 * Global placement still reverts to its least congested snapshot (run G2:
   three trials, none reaches the target).
-* The power tables by unit in doc/power.rst and the figures of
-  doc/integration.rst (pin positions, clock insertion, scan chain lengths)
-  are of R4's layout; R6's power totals are in its record.
-* `setup_pending` never cleared in the sequencer: mutant not settled.
+* The power tables by unit in doc/power.rst and the timing and clock
+  figures of doc/integration.rst are of R4's layout; R6's power totals are
+  in its record. The pin table and the scan chains are R6's.
+* `setup_pending` never cleared in the sequencer: mutant not settled. A
+  PDR run on the merged model ended undecided after 16,000 s.
 * Release 1.0 is not made, since the design is not signed off.
 * Small pieces of code are repeated (the duplicates tool, against 010e3bd):
   the net walks of flow/checks/clock_gating.tcl, flow/checks/macro_lead.tcl
