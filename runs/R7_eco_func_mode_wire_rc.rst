@@ -16,8 +16,9 @@ invocation  commit    result
                       44 min 49 s at the same violation, which the new
                       retry did not reach (see below)
 3           22c3cc3   ECO redone again; the retry ran, and the route
-                      ended at one violation in each of its three
-                      attempts, so the stage stopped once more
+                      ended at the same violation in each of its three
+                      attempts, so the stage stopped after 1 h 38 min
+                      23 s
 ==========  ========  ==================================================
 
 The stages before the ECO were reused by content in invocations 2 and 3. No
@@ -137,8 +138,8 @@ data net (``rd_out[93]`` to two AO gates west of it). The ECO did not change
 that net: its three pins, cells and places are the same before and after the
 repair (read in both databases), so the router rerouted it as a neighbour of
 changed nets. Removing its wire and routing again (invocation 3) took the
-router through the whole die once more: iteration 0 found 29 violations and
-the later ones ended again at one. Each attempt took about 25 to 34 minutes
+router through the whole die once more: iteration 0 of the two retries found
+29 and 38 violations, and both ended at the same marker. Each attempt took about 25 to 34 minutes
 at 8 threads and 32 GB. The original detailed route had routed the same net
 clean.
 

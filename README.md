@@ -99,7 +99,7 @@ by unit and the lane operand hold in doc/power.rst are of R4's layout.
   -8.0 ps at SS on R5 against sign-off's +12.5 ps on the same path
   (doc/handoff.rst).
 * The own checks, each seen to fail on a broken input.
-* CI (`bash .ci/run`): 6 passed, 0 failed, 678 s on a clean clone of 805b49c
+* CI (`bash .ci/run`): 6 passed, 0 failed, 762 s on a clean clone of 89af60e
   with an empty HOME and CI=true.
 
 ## Open
