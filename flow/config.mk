@@ -123,6 +123,14 @@ export ECO_WIRE_CAP_SCALE = 2.0
 # on that extracted result, a third on the second's (R6's second left 13 slew pins
 # in the flow's reading); a round routes nothing when the one before left no miss.
 export ECO_ROUNDS = 3
+# The router's markers after an ECO route are checked again on the written database,
+# in a process of its own (flow/eco_drc.tcl): each in a window of ECO_MARKER_WINDOW um
+# around it, when the report holds at most ECO_MARKER_CHECKS of them; a longer report
+# stands as it is. On R7's round 1 database, writing a copy and checking its one marker
+# in a new process took 17 s together with a second check on a damaged copy.
+export ECO_DRC = $(BME_FLOW)/eco_drc.tcl
+export ECO_MARKER_WINDOW = 0.5
+export ECO_MARKER_CHECKS = 10
 
 # routing and final report
 export MIN_ROUTING_LAYER = M2

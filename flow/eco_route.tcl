@@ -16,10 +16,9 @@ set out [open $::env(REPORTS_DIR)/5_4_eco.rpt a]
 # the ECO did not touch (R5: the scan enable pin of a flop with no changed
 # neighbour). The error carries no pin name, so the router's log is copied to a
 # file, the named pins' nets lose their wires, and the router runs again.
-# It can also end with a violation that its search does not clear (R7 round 1:
-# one M3 spacing marker between bank 2's memory and its read data net, left
-# from iteration 4 to 64). The nets named in such markers lose their wires and
-# the router runs again, at most twice.
+# Markers of the router's report are checked again on the written database
+# (flow/eco_drc.tcl). Nets named in what stands lose their wires and the router
+# runs again, at most twice.
 proc eco_wire_destroy {block names} {
   set destroyed 0
   foreach name $names {
@@ -32,23 +31,66 @@ proc eco_wire_destroy {block names} {
   return $destroyed
 }
 
-set drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+# Checks the markers of the router's report on the database as written, in a
+# new process (flow/eco_drc.tcl); returns how many stand.
+proc eco_markers_checked {routed checked attempt out} {
+  set database $::env(RESULTS_DIR)/5_4_eco_route_check.odb
+  write_db $database
+  set ::env(ECO_DRC_DB) $database
+  set ::env(ECO_DRC_REPORT) $routed
+  set ::env(ECO_DRC_OUT) $checked
+  file delete -force $checked
+  set log $::env(LOG_DIR)/5_4_eco_drc_r$::env(ECO_ROUND)_a$attempt.log
+  if {[catch {exec {*}$::env(OPENROAD_EXE) -no_init -threads $::env(NUM_CORES) -exit $::env(ECO_DRC) >& $log} message]} {
+    error "eco: the marker check failed ($log): $message"
+  }
+  file delete -force $database
+  set channel [open $checked]
+  set first [gets $channel]
+  close $channel
+  if {![regexp {^# standing (\d+)$} $first -> standing]} {
+    error "eco: no count in $checked"
+  }
+  set line "eco: attempt $attempt, [eco_violations $routed] markers in the router's report, $standing of them stand on the database (flow/eco_drc.tcl)"
+  puts $line
+  puts $out $line
+  return $standing
+}
+
+# violations in a report of the router; a missing report fails
+proc eco_violations {path} {
+  if {![file exists $path]} {
+    error "eco: no violation report $path"
+  }
+  set channel [open $path]
+  set count [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+set routed_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set checked $::env(REPORTS_DIR)/5_4_eco_drc_checked.rpt
 set messages $::env(LOG_DIR)/5_4_eco_route_messages_r$::env(ECO_ROUND).log
-set arguments [list -output_drc $drc -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+set arguments [list -output_drc $routed_drc -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 for {set attempt 1} {1} {incr attempt} {
-  file delete -force $drc
+  set drc $routed_drc
+  file delete -force $drc $checked
   utl::teeFileBegin $messages
   set failed [catch {detailed_route {*}$arguments} message]
   utl::teeFileEnd
 
   if {!$failed} {
-    set channel [open $drc]
-    set text [read $channel]
-    close $channel
-    set violations [regexp -all -line {^\s*violation type} $text]
+    set violations [eco_violations $drc]
+    if {$violations > 0 && $violations <= $::env(ECO_MARKER_CHECKS)} {
+      set violations [eco_markers_checked $drc $checked $attempt $out]
+      set drc $checked
+    }
     if {$violations == 0 || $attempt == 3} {
       break
     }
+    set channel [open $drc]
+    set text [read $channel]
+    close $channel
     # the report gives database names, brackets escaped
     set names {}
     foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
@@ -87,7 +129,7 @@ for {set attempt 1} {1} {incr attempt} {
   puts $out "eco: detailed route stopped with DRT-1231, $blocked more nets rerouted"
 }
 
-set line "eco: $violations routing violations after the detailed route"
+set line "eco: $violations routing violations after the detailed route ([file tail $drc])"
 puts $line
 puts $out $line
 close $out
