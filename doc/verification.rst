@@ -98,8 +98,8 @@ b4786fd, with the runs above, reached 730 of 730 lines and 283 of 283 branches,
 and caught 27 of 30 mutants over all modules (90 %, two more proved
 equivalent by the command and one set aside) and 20 of 20 in control logic
 (one more proved equivalent). The draw depends only on the text of the RTL, so
-it is the draw of the earlier run. Of its three survivors, two are proved
-equivalent at the ports below, and the proof of the third did not finish.
+it is the draw of the earlier run. Its three survivors are proved equivalent
+at the ports below.
 
 Every survivor that this draw or an earlier one left is settled as follows.
 The mutated copies were built outside the project (a patch or an edited copy
@@ -128,9 +128,9 @@ lane 0 reset stuck at 0                            proved equivalent
 lane 4 accumulator gate on the inverted clock      proved equivalent in the
                                                    cycle model below
                                                    (``formal-accumulate_edge``)
-``setup_pending`` never cleared in the sequencer   not settled: no run catches
-                                                   it, and the proof did not
-                                                   finish (below)
+``setup_pending`` never cleared in the sequencer   proved equivalent with the
+                                                   datapath tracked (below)
+                                                   (``formal-setup_pending``)
 =================================================  ============================
 
 Proofs
@@ -158,37 +158,62 @@ equal: once their stage holds a row, once a search has preloaded the
 accumulators since the last reset, or once the minimum has a valid result.
 The invariants are proved along with the ports, and none of them is assumed.
 
-==========================  =========================  ==========  =========
-proof                       registers kept apart       result      time
-==========================  =========================  ==========  =========
-``formal-lane_reset``       lane 0 stages and          pass        about 40 s
+A register can also be tracked instead of kept apart. The mutated copy then
+reads the design's register as well, and a flag in the model is set when the
+two next states differ and cleared when both copies load the same value again.
+A register array has one flag for each word. The flags follow the logic of the
+mutated copy: a multiplexer, an and or an or passes on only the flag of the
+input that decides its output, any other cell passes on the or of its input
+flags, and a register of the copy that loads a flagged value is flagged in
+turn. A net without a flag therefore holds the value of the mutated copy.
+Every assertion, those on the ports and memory accesses included, also
+requires its inputs to carry no flag, so an invariant that a tracked register
+equals the design's says that its flag is clear. Tracking suits registers that
+differ only where nothing reads them, because the logic behind them then
+stands once in the model.
+
+==========================  ========================  =====================  ======  =====
+proof                       registers kept apart      registers tracked      result  time
+==========================  ========================  =====================  ======  =====
+``formal-lane_reset``       lane 0 stages and                                pass    40 s
                             accumulators, minimum,
                             winner, bank addresses
-``formal-accumulate_edge``  accumulators, minimum,     pass        about 40 s
+``formal-accumulate_edge``  accumulators, minimum,                           pass    40 s
                             winner, bank addresses
-==========================  =========================  ==========  =========
+``formal-setup_pending``    ``setup_pending``, valid  iteration setup,       pass    351 s
+                            bits of the rate stages   rate stages, shuffle
+                                                      register, lane stages
+                                                      and accumulators,
+                                                      minimum, winner, bank
+                                                      addresses
+==========================  ========================  =====================  ======  =====
 
-``make formal-bad`` runs the lane 0 proof on a copy whose lane 0 never preloads
-its accumulator, which changes every result, and passes only if the proof does
-not pass. It ends with the induction failing on the accumulator invariant.
-Both targets are part of ``make ci``.
+The times are wall times of the make targets on commit 91ebd2c, model
+building included (``make -j2 formal-lane_reset formal-accumulate_edge`` and
+``make formal-setup_pending``). ``make formal-bad`` runs two proofs on a copy
+whose lane 0 never preloads its accumulator, which changes every result: the
+lane 0 proof, and the ``setup_pending`` proof with that fault added to its
+mutant, where lane 0's accumulator is tracked. It passes only if neither proof
+passes. On commit 91ebd2c both ended with the induction failing on the
+accumulator invariant (68 s for the target). Both targets are part of
+``make ci``.
 
-The proof for ``setup_pending`` never cleared needs the shuffle register and
-the stage registers of all nine lanes kept apart as well, because a reset that
-comes while the engine is idle after a search loads them from shift values that
-only the mutated copy has updated. The lane logic then stands twice in the
-model, and the induction did not finish: a run at depth 2 was stopped after
-43 minutes and one at depth 1 after 59 minutes, both still in the induction
-step, and a PDR run (ABC) on the merged model was still refining its fourth
-frame after ten minutes. A later PDR run on the same model (ABC, after
-``&scorr``) ended undecided at its limit of 16,000 s, in its sixth frame. The
-mutant therefore stays listed as a survivor. The
-reading behind it is that the mutated copy reloads the iteration setup and the
-rate pipeline in every cycle that is not stalled, from vectors that change only
-at a job start or a vector update, and that no stage it feeds is read before
-the design has redone its own setup after such a change, so both hold the same
-value wherever it is read. The twelve runs agree with that reading but do not
-prove it.
+With ``setup_pending`` never cleared, the flag stays set after the first job,
+so the mutated copy reloads the iteration setup (the shifts, and the rows of
+the next iteration's first read) and the rate pipeline in every cycle that is
+not stalled.
+Their inputs change only at a job start, a vector update or a reset, and the
+design redoes its own setup after each of them before any stage reads it, so
+both copies hold the same values wherever they are read (tests/formal/setup.svh).
+The copies do differ after the last vector update of a search, and a reset in
+that idle time loads the shuffle register, the lane stages and the
+accumulators from the shifts, candidate validity and rate terms that only the
+mutated copy has updated. Kept apart, these registers put the lane logic twice
+into the model, and the induction did not finish: runs at depth 2 and 1 were
+stopped after 43 and 59 minutes in the induction step, and PDR (ABC, after
+``&scorr``) ended undecided at its limit of 16,000 s, in its sixth frame.
+Tracked, with only ``setup_pending`` and the three valid bits of the rate
+pipeline kept apart, the proof passes at depth 2.
 
 A doubt about the command's verdicts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

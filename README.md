@@ -91,9 +91,9 @@ by unit and the lane operand hold in doc/power.rst are of R4's layout.
 * The power grid (1.72% at sign-off), hold at every corner, port skew and
   clock slew.
 * Surviving mutants: each has a test that kills it or a proof of port
-  equivalence by k-induction (`make formal`, failing on a bad copy with
-  `make formal-bad`), except `setup_pending` never cleared, whose proof did
-  not finish (doc/verification.rst).
+  equivalence by k-induction (`make formal`, failing on bad copies with
+  `make formal-bad`); `setup_pending` never cleared is proved with the
+  datapath registers tracked (doc/verification.rst).
 * The views' hold reading: their timing sessions drop the driving cells, so
   an input switches with no slew there, and hold on a fill input reads
   -8.0 ps at SS on R5 against sign-off's +12.5 ps on the same path
@@ -126,8 +126,6 @@ Each miss is a row of signoff/pending with its R6 figure.
 * The power tables by unit in doc/power.rst and the timing and clock
   figures of doc/integration.rst are of R4's layout; R6's power totals are
   in its record. The pin table and the scan chains are R6's.
-* `setup_pending` never cleared in the sequencer: mutant not settled. A
-  PDR run on the merged model ended undecided after 16,000 s.
 * Release 1.0 is not made, since the design is not signed off.
 * Small pieces of code are repeated (the duplicates tool, against 010e3bd):
   the net walks of flow/checks/clock_gating.tcl, flow/checks/macro_lead.tcl
