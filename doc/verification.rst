@@ -170,7 +170,8 @@ Every assertion, those on the ports and memory accesses included, also
 requires its inputs to carry no flag, so an invariant that a tracked register
 equals the design's says that its flag is clear. Tracking suits registers that
 differ only where nothing reads them, because the logic behind them then
-stands once in the model.
+stands once in the model. A proof lists them in .tracked files beside its
+.apart lists.
 
 ==========================  ========================  =====================  ======  =====
 proof                       registers kept apart      registers tracked      result  time
@@ -196,7 +197,8 @@ lane 0 proof, and the ``setup_pending`` proof with that fault added to its
 mutant, where lane 0's accumulator is tracked. It passes only if neither proof
 passes. On commit 91ebd2c both ended with the induction failing on the
 accumulator invariant (68 s for the target). Both targets are part of
-``make ci``.
+``make ci``, where ``make ci-formal NUM_CORES=4`` runs them one after another
+in 537 s (commit 57d90b2), beside the flow to placement.
 
 With ``setup_pending`` never cleared, the flag stays set after the first job,
 so the mutated copy reloads the iteration setup (the shifts, and the rows of
