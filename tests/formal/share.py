@@ -231,6 +231,7 @@ for name, cell in cells.items():
             else:
                 readers.setdefault(bit, []).append(name)
 
+
 def name_flag(name, flag):
     label = 'flag.' + name
     while label in nets:
