@@ -63,7 +63,7 @@ if {!$::env(ECO_REPAIR) || ($round > 1 && $clean)} {
   set channel [open $touched_file w]
   puts $channel 0
   close $channel
-  return
+  exit
 }
 
 # The wire capacitance of some nets is read again after the repair, and those

@@ -4,7 +4,7 @@ set touched [string trim [read $channel]]
 close $channel
 if {$touched == 0} {
   file copy -force $::env(RESULTS_DIR)/5_4_eco_repaired.odb $::env(RESULTS_DIR)/5_2_route.odb
-  return
+  exit
 }
 
 source $::env(SCRIPTS_DIR)/load.tcl
