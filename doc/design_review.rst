@@ -165,7 +165,8 @@ implementation, and rows K from the review of the closure plan after run R3.
        split): at the tree stage the flops spread 61.2 ps at SS and 38.5 ps
        at FF and the leads are 53.0 to 66.4 ps at FF; after routing
        (``make own-checks``) 75.2 and 57.7 ps and 51.3 to 75.2 ps, all
-       passing. Run R5, without the split: 80.8 ps at SS (a miss by 0.8 ps)
+       passing. Run R8, on the same tree after three ECO rounds: 76.3 and
+       58.0 ps and 51.2 to 74.9 ps, all passing. Run R5, without the split: 80.8 ps at SS (a miss by 0.8 ps)
        and 73.8 ps at FF after routing. Run R4: 101.8 and 91.7 ps and 20.4
        to 34.1 ps after routing.
    * - K3
@@ -196,8 +197,8 @@ implementation, and rows K from the review of the closure plan after run R3.
        rows in the core (eight over the memories) to spare M6.
      - ``make ir-place`` and ``make ir-place-bad``, run I1: 2.10% VDD and
        1.74% VSS at placement, with every cell rail fed at least every
-       5.4 um. Sign-off's drop on a routed layout of this grid has not yet
-       been run.
+       5.4 um. Sign-off's drop on the routed layouts of this grid: 1.72%
+       VDD and 1.58% VSS (runs R6 and R8).
    * - K5
      - The plan puts the VSS bumps 27 um from the VDD bumps, but the drop
        analysis fed VSS 29.2 um from VDD in x, where the SoC has no bumps.
@@ -219,4 +220,7 @@ implementation, and rows K from the review of the closure plan after run R3.
        route 29 min, detailed route 1 h 13 min, ECO in two rounds 1 h
        22 min, finish, views, sign-off and own checks about 36 min (stage
        table in the run's record). Run R5 took 2 h 51 min in four
-       invocations with one ECO round.
+       invocations with one ECO round. Run R8, the signed-off layout,
+       continued R7's build: its ECO took 1 h 51 min in three rounds (the
+       first route needed two attempts, 1 h 3 min), and finish to own checks
+       30 min, so a whole run at its commit is estimated at about 4 h.
