@@ -34,7 +34,7 @@ bme_scan.stil                      flow/views/scan.py, the shift protocol and
 =============  ==================  ==============================================
 
 The kit has one set of extraction rules, so the one SPEF serves every corner.
-Sign-off's own extractions of R4's layout at SS, TT and FF are the same file
+Sign-off's own extractions of R8's layout at SS, TT and FF are the same file
 byte for byte.
 
 Timing models
@@ -149,7 +149,7 @@ An input therefore changes 3 ns after the rising edge and ``scan_out`` is
 strobed 2 ns before the next one, inside the budgets of the shift
 constraints.
 
-The chains traced in R6's finished layout hold 8,746 flops in all. A chain
+The chains traced in R8's finished layout hold 8,746 flops in all. A chain
 inverts where its length is odd, because each SDFH flop has only ``QN``.
 
 =====  =====  =========  =====  =====  =========
@@ -197,10 +197,11 @@ views were built with one thread a session, ``make views-check`` passed with
 574 pins in every view that has supply pins, and ``make views-check-bad``
 reported each fault.
 
-On R6's finished layout (``VIEWS_DB`` set to its ``6_final.odb``) all twelve
-views were built with four threads a session. ``make views views-check
-views-check-bad`` took 4 min 10 s, the check passed with 574 pins and 16
-chains of 8,746 flops, and the check of the damaged copy reported each fault.
+On R8's finished layout all twelve views were built with eight threads a
+session, and ``make views-check`` passed with 574 pins and 16 chains of 8,746
+flops. The damaged copy was checked on R6's finished layout (``VIEWS_DB`` set
+to its ``6_final.odb``), where ``make views views-check views-check-bad`` took
+4 min 10 s with four threads a session and reported each fault.
 
 ``VIEWS_DB`` names another database, with its GDS and SPEF beside it
 (``VIEWS_GDS`` and ``VIEWS_SPEF`` otherwise). The flow is then not run, and a

@@ -3,10 +3,11 @@ Integration notes
 
 bme is delivered as a hard macro with GDS, LEF, a netlist, Liberty timing
 models at SS, TT and FF, SPEF, the SDC of each mode and its power figures. It
-has one clock, ``clk``, and one asynchronous reset, ``rst_n``. The block is
-not signed off. Figures in these notes are from run R6 (RTL 0449640, flow
-9144c91), the latest finished layout, unless marked, and the open items are
-listed at the end.
+has one clock, ``clk``, and one asynchronous reset, ``rst_n``. The block
+passes sign-off on run R8, but release 1.0 has not been made. Figures in these
+notes are from run R8 (RTL 0449640, R6's detailed route, ECO of 8f2a212 and
+eb76d8c, finish of 61a6f29), the latest finished layout, unless marked, and
+the open items are listed at the end.
 
 Placement in the SoC
 --------------------
@@ -32,8 +33,8 @@ Pins
 
 Every signal pin is on M4 at the die edge (x = 0.042 um on the west edge and
 x = 262.884 um on the east edge). Ports of different groups interleave where
-their ranges overlap. The positions are those of R6's layout, read from its
-LEF view (the pins are placed at the floorplan, which R5 to R7 share byte for
+their ranges overlap. The positions are those of R8's layout, read from its
+LEF view (the pins are placed at the floorplan, which R5 to R8 share byte for
 byte).
 
 =================  =====  ====  ==================
@@ -96,13 +97,13 @@ cycle in which it is high, so its budget ends at those registers.
 ``rst_n`` has no budget, only a 500 ps bound from the clock edge to the first
 synchronizer stage.
 
-Sign-off on R6 reads the port registers' clock at a mean of 347.4 ps at SS,
-280.0 ps at TT and 244.7 ps at FF, with a port skew of 25.1 ps at SS (24.4 ps
-at TT and 23.8 ps at FF, limit 50 ps). The tightest output is
-``ctu_fill_ready`` from the reset synchronizer, with 96.2 ps of setup slack at
-SS. The worst hold paths at SS and TT start at input pins
-(``ref_fill_data[119]`` with 13.1 ps, ``cmd_data[5]`` with 11.2 ps), and the
-worst at FF is ``scan_in[15]`` into a scan input (1.5 ps).
+Sign-off on R8 reads the port registers' clock at a mean of 347.1 ps at SS,
+279.7 ps at TT and 244.5 ps at FF, with a port skew of 26.0 ps at SS (25.2 ps
+at TT and 24.5 ps at FF, limit 50 ps). The tightest output is ``cmd_ready``
+from the reset synchronizer, with 94.9 ps of setup slack at SS. The worst
+hold path at SS and TT starts at an input pin (``ref_fill_data[119]`` with
+12.8 ps at SS and 14.0 ps at TT), and the worst at FF is ``scan_in[15]`` into
+a scan input (1.8 ps).
 
 Clock
 -----
@@ -112,25 +113,25 @@ clock gate or clock buffer. Each memory is clocked through its own gate on a
 branch of its own, which is meant to lead the registers that drive the memory.
 
 ========================================  ===============  ===============
-figure (R6, ps)                           SS               FF
+figure (R8, ps)                           SS               FF
 ========================================  ===============  ===============
-flop clock arrival (own check)            345.3 to 420.5   243.4 to 301.2
-flop skew (own check, target 80)          75.2             57.7
-memory clock lead over its registers                       51.3 to 75.2
+flop clock arrival (own check)            344.8 to 421.1   243.1 to 301.1
+flop skew (own check, target 80)          76.3             58.0
+memory clock lead over its registers                       51.2 to 74.9
                                                            (target 40)
 ========================================  ===============  ===============
 
-Sign-off reads a clock skew of 68.0 ps and a clock slew at the flops of
-41.9 ps at TT (limit 60 ps). The timing models, each written in its corner's own
-session from R6's layout and extraction, give the insertion delay of ``clk``
+Sign-off reads a clock skew of 69.5 ps and a clock slew at the flops of
+41.8 ps at TT (limit 60 ps). The timing models, each written in its corner's own
+session from R8's layout and extraction, give the insertion delay of ``clk``
 as ``min_clock_tree_path`` and ``max_clock_tree_path`` (ps):
 
 =====  ==================  ==================
 model  least (rise, fall)  most (rise, fall)
 =====  ==================  ==================
-SS     220.0, 233.2        389.8, 414.0
-TT     174.4, 180.9        318.1, 342.3
-FF     136.8, 139.4        281.9, 307.8
+SS     219.6, 232.7        390.4, 414.4
+TT     174.4, 180.9        318.5, 342.5
+FF     136.7, 139.4        281.8, 307.8
 =====  ==================  ==================
 
 A top-level tree should be balanced to the port registers' mean arrival
@@ -206,7 +207,7 @@ Scan is full scan on SDFH flops, in 16 chains from ``scan_in[i]`` to
 ``rst_n`` is held high and ``clk`` runs at 100 MHz. ``scan_en`` is also the
 test enable of every clock gate, memory gates included, and holds every
 memory's own enable low. The flops have only an inverted output, so each flop
-inverts the shifted data. R6's chains hold 533 to 556 flops (the two
+inverts the shifted data. R8's chains hold 533 to 556 flops (the two
 synchronizer flops are left out). Shift setup has 458.8 ps of slack at SS,
 on the path from ``rst_n`` to the first synchronizer stage, and 6.50 ns on
 the outputs. In
@@ -220,24 +221,26 @@ section Scan description).
 Open items
 ----------
 
-The block is not signed off (R6: ``SIGNOFF OPEN``, 28 checks passed). What
-is open at the hand-off:
+Sign-off passes on R8 (``SIGNOFF PASS``, 28 checks passed) with no pending
+item. What is open for the release:
 
 ===================================  ====================================
-item                                 R6 figure
+item                                 state
 ===================================  ====================================
-slew                                 12 pins over 320 ps at SS (worst
-                                     ``sequencer/tested_shift[19]/D`` at
-                                     413.7 ps), none over in capacitance
-ECO route                            stops on one M3 spacing marker at
-                                     bank 2's edge in the next run (R7),
-                                     whose flow removes the slew misses
-                                     after one round in its own
-                                     extraction
+release 1.0                          not made, because ``make signoff``
+                                     has not been run in one invocation
+                                     from an empty build folder at the
+                                     release commit (R8 continued R7's
+                                     build folder from the ECO stage)
+global placement                     still reverts to its least
+                                     congested snapshot (run G2)
 power of the logic                   an upper estimate from propagated
                                      activity (power notes, Limits)
+repeated code                        small pieces of code are repeated
+                                     (README, Open)
 ===================================  ====================================
 
-Setup and hold in the functional mode are met at every corner on R6 (setup
-6.4 ps at SS, hold 13.1 ps at SS and 1.5 ps at FF), and every memory clock
-leads its registers by at least 51.3 ps at FF.
+Setup and hold in the functional mode are met at every corner on R8 (setup
+11.0 ps at SS, hold 12.8 ps at SS and 1.8 ps at FF), no pin is over the slew
+or capacitance limit, and every memory clock leads its registers by at least
+51.2 ps at FF.

@@ -11,10 +11,12 @@ not read. Following the guarded evaluation idea in Dynamic Power Reduction of
 FPGA-based Reconfigurable Computers using Precomputation (section 2), the lane
 operand registers also hold their value in lanes whose candidate is invalid.
 
-The figures below are of run R4's finished layout (RTL 0449640, flow 54d849c)
-with its extraction, measured by ``make power`` of 6a240b3. The memory
-figures are estimates, because the memory models are abstract (integration
-notes, Memories).
+The figures below are of run R8's finished layout (RTL 0449640, the signed-off
+layout of 61a6f29) with its extraction, measured by ``make power`` of 61a6f29
+in 5 min 5 s (three sessions at a time, two threads each). The operand hold
+was measured by ``make power-guard`` of 6a240b3, which does not read the
+layout. The memory figures are estimates, because the memory models are
+abstract (integration notes, Memories).
 
 Measurement
 -----------
@@ -30,13 +32,13 @@ which the activity is set as follows:
 
 * every flop's output from the RTL register of the same name, where register
   arrays that synthesis packed into wider words are mapped back to element and
-  bit (8,748 of 8,750 flops; the other two take propagated activity),
+  bit (all 8,748 flops of R8),
 * every memory output from the memory model,
-* the driver of every net that kept an RTL name (7,225 drivers),
+* the driver of every net that kept an RTL name (6,414 drivers),
 * every clock gate's output and its loads from the share of cycles in which
-  its latched enable is high, taken from the bench for the 466 gate cells
+  its latched enable is high, taken from the bench for the 534 gate cells
   that stem from gates written in the RTL (the tree step's copies included)
-  and from the propagated activity of the enable for the 355 that stem from
+  and from the propagated activity of the enable for the 308 that stem from
   gates that synthesis added,
 * the input ports from the bench.
 
@@ -68,11 +70,11 @@ memory.
 class              SS      TT      FF
 =================  ======  ======  ======
 memories           10.88   10.88   10.88
-clock tree         3.51    4.41    6.00
-registers          5.25    6.43    8.40
-logic              20.16   24.84   32.81
-leakage            1.94    1.24    1.20
-total              41.74   47.80   59.28
+clock tree         4.14    5.18    6.97
+registers          5.25    6.43    8.39
+logic              20.62   25.39   33.50
+leakage            1.96    1.24    1.21
+total              42.85   49.13   60.94
 =================  ======  ======  ======
 
 The clock tree holds the tree's buffers and the clock gates with the wires
@@ -86,16 +88,16 @@ holds the tree's buffers above the gates, the port buffers and the ties.
 =============================  ======  ======  ======
 unit                           SS      TT      FF
 =============================  ======  ======  ======
-lane array                     16.41   19.94   26.52
+lane array                     16.64   20.22   26.89
 memories                       12.04   12.04   12.04
-shuffle                        3.84    4.53    5.89
-clock tree root and top level  3.58    4.45    5.83
-window banks                   2.70    3.18    4.15
-loaders                        2.14    2.54    3.37
-select                         0.38    0.39    0.52
-ports                          0.26    0.28    0.38
-sequencer                      0.20    0.23    0.31
-CTU buffer                     0.18    0.21    0.28
+clock tree root and top level  4.50    5.57    7.27
+shuffle                        4.01    4.73    6.14
+window banks                   2.84    3.36    4.37
+loaders                        1.77    2.07    2.73
+select                         0.40    0.42    0.55
+ports                          0.26    0.27    0.36
+sequencer                      0.21    0.24    0.32
+CTU buffer                     0.17    0.21    0.27
 =============================  ======  ======  ======
 
 Stall and idle
@@ -104,50 +106,49 @@ Stall and idle
 ===========  ======  ======  ======
 window       SS      TT      FF
 ===========  ======  ======  ======
-workload     41.74   47.80   59.28
-long stall   6.96    6.92    8.57
-idle         5.51    5.28    6.67
+workload     42.85   49.13   60.94
+long stall   7.76    7.86    9.76
+idle         6.18    6.06    7.66
 ===========  ======  ======  ======
 
 In a long stall the search pipeline is frozen, while the loaders keep taking
-fill rows and writing them into the memories. At TT it takes 6.92 mW: 3.16 mW
-in the clock tree, 1.10 mW in registers, 0.67 mW in logic, 0.73 mW in the
-memories and 1.27 mW of leakage.
+fill rows and writing them into the memories. At TT it takes 7.86 mW: 3.94 mW
+in the clock tree, 1.10 mW in registers, 0.82 mW in logic, 0.73 mW in the
+memories and 1.28 mW of leakage.
 
-Idle, with the queue empty and no traffic, takes 5.28 mW at TT, of which
-3.11 mW is the clock tree, 0.88 mW registers and 1.27 mW leakage (1.16 mW of
+Idle, with the queue empty and no traffic, takes 6.06 mW at TT, of which
+3.90 mW is the clock tree, 0.88 mW registers and 1.28 mW leakage (1.16 mW of
 it in the memories). The tree's buffers above the gates keep running. The
 pin registers of the fills and the command port load in every cycle in which
 their ready is high, whether valid is high or not, so their clock gates stay
 open while the block is idle. By unit the loaders take 0.91 mW of the idle
-power and the command and result ports 0.33 mW.
+power and the command and result ports 0.32 mW.
 
-The cells leak about ten times as much at SS as at TT (0.78 against
+The cells leak about ten times as much at SS as at TT (0.80 against
 0.08 mW on the workload), so a stalled or idle block takes more at SS than at
 TT although its dynamic power is lower there.
 
 Against sign-off
 ----------------
 
-Sign-off's power check on the same layout and run reads 53.65 mW at TT
-(sign-off of 42210de on the layout of 54d849c), with gate-level activity on
-every pin. It counts the specification's memory estimates into the memories.
+Sign-off's power check on the same layout and run reads 54.89 mW at TT
+(R8's sign-off run of 61a6f29), with gate-level activity on every pin. It counts the specification's memory estimates into the memories.
 
 =================  ==============  ==================
 class (TT, mW)     ``make power``  sign-off
 =================  ==============  ==================
-memories           12.04           31.56, of which
+memories           12.04           31.51, of which
                                    17.5 estimate
-clock tree         4.42            4.39
-registers          6.45            5.81
-logic              24.89           11.88
+clock tree         5.19            5.19
+registers          6.46            5.81
+logic              25.45           12.38
 of which leakage   1.24            1.24
-total              47.80           53.65
+total              49.13           54.89
 =================  ==============  ==================
 
 Both sides count each class with its share of leakage, and the leakage row is
 the part of the total that is leakage. The clock tree and leakage agree, and
-the registers are within 11%. The logic reads twice sign-off's figure. Most
+the registers are within 11%. The logic reads about twice sign-off's figure. Most
 of the logic takes propagated activity, which treats the inputs of every gate
 as independent, and that is the likely cause, not confirmed net by net. The
 logic figures here are therefore upper estimates, and with them the unit
@@ -197,9 +198,9 @@ supplies there.
 =====================  ===========================  ===========================
 run                    VDD                          VSS
 =====================  ===========================  ===========================
-sign-off, R4 layout,   2.15% (15.1 mV) at           2.05% (14.3 mV) at
-workload               clkbuf_leaf_19_clk           clkbuf_leaf_0_clk
-                       (182.41, 161.73)             (28.46, 43.20)
+sign-off, R8 layout,   1.72% (12.0 mV) at           1.58% (11.1 mV) at
+workload               clkbuf_6_54__f_clk           hold13353
+                       (187.54, 151.47)             (26.06, 105.84)
 ``make ir-place``,     2.10% (14.7 mV) at           1.74% (12.1 mV) at
 run I1, placement,     window_banks/bank[1]         window_banks/bank[5]
 0.2 toggles a cycle    .sram/memory                 .sram/memory
