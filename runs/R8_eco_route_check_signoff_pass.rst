@@ -95,7 +95,11 @@ sign-off, own checks) took 29 min 58 s with a peak of 11.0 GB and ended::
     PASS own-checks
     PASS views-check
 
-signoff/pending was empty for this run. Sign-off's figures against R6:
+signoff/pending was empty for this run. On the same build,
+``signoff run signoff/bme.toml -j 8 --release --out build/signoff_release``
+(the release bars, with the record check against the figures that the first
+run wrote) ended ``SIGNOFF PASS bme: 29 passed`` in 18 min 54 s. Sign-off's
+figures against R6:
 
 =====================================  ===================  =================
 figure                                 R6                   R8

@@ -16,56 +16,47 @@ integration notes (doc/integration.rst) and the review table
 
 ## Status
 
-The design is not signed off. Run R6 (runs/R6_leaf_split_eco_rounds.rst)
-built the layout from an empty build folder with one command, `make signoff
-NUM_CORES=8 SIGNOFF_ARGS=--record`, at commit 9144c91 (3 h 38 min, peak
-33.1 GB), with the tree's late leaves split and two ECO rounds. That
-sign-off run ended `SIGNOFF FAIL bme (not signed off): 26 passed; failed:
-slack; open: electrical`, where the only slack failure was the pending row
-for setup with nothing left under it, and every own check passed. With the
-pending rows rewritten to R6's figures (the setup and skew rows removed, the
-slew row renewed), `signoff run signoff/bme.toml -j 8` on the same build
-ended `SIGNOFF OPEN bme (not signed off): 28 passed; open: electrical` in
-21 min, with the record check passing against runs/signoff.csv, which the
-first run wrote. Figures below are from R6's sign-off runs and its own checks
-unless marked.
-
-Run R7 (runs/R7_eco_func_mode_wire_rc.rst) took the ECO change that targets
-R6's slew misses through the same stages. After one ECO round its routed
-database read no slew or capacitance pin over the limit in the flow's
-extraction (R6: 19), setup -1.1 ps on one endpoint in the functional mode and
-hold +1.0 ps at FF. Its route then ended with one M3 spacing marker at the
-edge of bank 2 in each attempt, so the stage stopped and R7 has no finished
-layout or sign-off run. The flow at the head of main is R7's, which stops
-there as well.
+bme is signed off on run R8 (runs/R8_eco_route_check_signoff_pass.rst):
+`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` at commit 61a6f29 ended
+`SIGNOFF PASS bme: 28 passed` with signoff/pending empty, and every own check
+passed on the same layout (xcheck, scan-sim, own-checks, views-check). R8
+continued R7's build folder, which was started empty: its stages through the
+detailed route are byte-identical to R6's from an empty build folder, and its
+ECO ran three rounds (the last with nothing to repair). It is not yet one
+invocation from an empty build folder at a single commit (R8 record, Not run),
+so release 1.0 is not made. On the same build, `signoff run signoff/bme.toml
+-j 8 --release` (release bars, the record check against runs/signoff.csv)
+ended `SIGNOFF PASS bme: 29 passed` in 18 min 54 s. Figures below are from
+R8's sign-off run and its own checks unless marked.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| search length | 110 cycles or fewer | 109 | R6 sign-off, bench |
-| block time, two pairs | 256 cycles or fewer | 215 | R6 sign-off, bench |
-| setup, func | met at 1,000 ps | +6.4 ps at SS, +189.2 at TT, +233.3 at FF | R6 sign-off |
-| setup, shift | met at 100 MHz | +458.8 ps at SS | R6 sign-off |
-| hold, func | met | +13.1 ps at SS, +11.2 at TT, +1.5 at FF | R6 sign-off |
-| skew, all flops | 80 ps or less | 75.2 ps at SS, 57.7 ps at FF | R6, `make own-checks` |
-| sign-off clock skew, port skew, clock slew | port skew 50 ps, clock slew 60 ps | 68.0 ps, 25.1 ps, 41.9 ps | R6 sign-off |
-| memory clock lead at FF | 40 ps or more | 51.3 to 75.2 ps | R6, `make own-checks` |
-| clock-gated flops | 85% or more | 97.2% | R6, `make own-checks` |
-| SLVT cells | 25% or less | 0.2% | R6, `make own-checks` |
-| utilization | 52% at the floorplan | 52.6% | R6, `make own-checks` |
-| cells | about 50,000 (plan 70,000) | 69,197 at synthesis, 74,381 placed | R6 sign-off |
-| outline | 1.5:1, keep-out 20 x 20 um, die at most 46,428 um2 | die 262.926 x 176.58 um (46,427.5 um2) | R6 sign-off |
-| power, workload | | 54.8 mW at TT (memories 31.5 at the specification's figure, clock tree 5.2, leakage 1.2) | R6 sign-off |
-| IR drop | 3% per rail | 1.72% VDD (12.0 mV), 1.58% VSS | R6 sign-off |
-| routing, DRC, LVS | clean | clean (DRC on the deck's judged windows; asap7 has no LVS deck, metal traced to cell pins) | R6 sign-off |
-| rtl | final netlist matches the RTL | pass, every register and macro input | R6 sign-off |
-| electrical | slew 320 ps, capacitance per Liberty | 12 pins over in slew at SS (worst 413.7 ps), none in capacitance | R6 sign-off |
-| mutants | 85% of 30, 70% of 20 control | 90.0%, 100% | R6 sign-off |
-| coverage | 90% lines and branches | 100% | R6 sign-off |
-| scan | 16 chains | 16 chains shift | R6, `make scan-sim` |
+| search length | 110 cycles or fewer | 109 | R8 sign-off, bench |
+| block time, two pairs | 256 cycles or fewer | 215 | R8 sign-off, bench |
+| setup, func | met at 1,000 ps | +11.0 ps at SS, +163.5 at TT, +219.3 at FF | R8 sign-off |
+| setup, shift | met at 100 MHz | +458.8 ps at SS | R8 sign-off |
+| hold, func | met | +12.8 ps at SS, +14.0 at TT, +1.8 at FF | R8 sign-off |
+| skew, all flops | 80 ps or less | 76.3 ps at SS, 58.0 ps at FF | R8, `make own-checks` |
+| sign-off clock skew, port skew, clock slew | port skew 50 ps, clock slew 60 ps | 69.5 ps, 26.0 ps, 41.8 ps | R8 sign-off |
+| memory clock lead at FF | 40 ps or more | 51.2 to 74.9 ps | R8, `make own-checks` |
+| clock-gated flops | 85% or more | 97.2% | R8, `make own-checks` |
+| SLVT cells | 25% or less | 0.2% | R8, `make own-checks` |
+| utilization | 52% at the floorplan | 52.6% | R8, `make own-checks` |
+| cells | about 50,000 (plan 70,000) | 69,197 at synthesis, 74,572 placed | R8 sign-off |
+| outline | 1.5:1, keep-out 20 x 20 um, die at most 46,428 um2 | die 262.926 x 176.58 um (46,427.5 um2) | R8 sign-off |
+| power, workload | | 54.9 mW at TT (memories 31.5 at the specification's figure, clock tree 5.2, leakage 1.2) | R8 sign-off |
+| IR drop | 3% per rail | 1.72% VDD (12.0 mV), 1.58% VSS | R8 sign-off |
+| routing, DRC, LVS | clean | clean (DRC on the deck's judged windows; asap7 has no LVS deck, metal traced to cell pins) | R8 sign-off |
+| rtl | final netlist matches the RTL | pass, every register and macro input | R8 sign-off |
+| electrical | slew 320 ps, capacitance per Liberty | no pin over at any corner (worst 256 ps, 18.7 fF of 23.04) | R8 sign-off |
+| mutants | 85% of 30, 70% of 20 control | 90.0%, 100% | R8 sign-off |
+| coverage | 90% lines and branches | 100% | R8 sign-off |
+| scan | 16 chains | 16 chains of 533 to 556 flops shift | R8, `make scan-sim` |
 
-Power by class and unit from `make power` on R6's layout: 49.1 mW at TT on
-the workload, 6.1 mW idle, 7.8 mW in a long stall (R6 record). The tables
-by unit and the lane operand hold in doc/power.rst are of R4's layout.
+Power by class and unit from `make power` on R8's layout (doc/power.rst):
+49.1 mW at TT on the workload (42.8 at SS, 60.9 at FF), 6.1 mW idle and
+7.9 mW in a long stall at TT. Sign-off's 54.9 mW counts the specification's
+memory estimates where `make power` reads the SRAM views.
 
 ## Closed
 
@@ -76,20 +67,27 @@ by unit and the lane operand hold in doc/power.rst are of R4's layout.
 * The flow from RTL to GDS with stages that redo on content changes, and the
   hand-off views (`make views`, checked by `make views-check`), with timing
   models at SS, TT and FF and the scan chains as DEF and STIL.
+* Sign-off: `SIGNOFF PASS bme` on R8 with no pending row, and the own checks
+  on the same layout.
+* Setup and hold at every corner and mode (R8: +11.0 ps setup at SS, +1.8 ps
+  hold at FF), after ECO rounds on the routed database that repair setup in
+  the functional mode and estimate the nets that they change from measured
+  routed-to-estimated wire ratios.
+* Slew and capacitance: no pin over at any corner (R6 had 12 slew pins).
+* The ECO route: markers that the router reports are checked again on the
+  database as written, in a process of its own (flow/eco_drc.tcl, shown to
+  find a stub drawn into a marker by flow/probes/drc_marker.tcl); R7's
+  marker at bank 2's edge does not stand there, and sign-off's routing and
+  drc checks pass on R8.
+* Skew across all flops at SS and FF (76.3 and 58.0 ps), memory clock leads
+  of 51.2 ps or more at FF, port skew and clock slew.
 * `make signoff` from an empty build folder in one invocation, 3 h 38 min at
-  8 threads (R6); placement repeats byte for byte between runs at the same
-  thread count (R5 and R6).
-* Setup at every corner and mode (R6: +6.4 ps at SS), after two ECO rounds
-  on the routed database, each ending with the router at zero.
-* Skew across all flops at SS and FF (75.2 and 57.7 ps), after splitting the
-  tree leaves that stood away from their gates (R5: 80.8 ps at SS).
+  8 threads (R6, with two ECO rounds); placement repeats byte for byte
+  between runs at the same thread count (R5 to R8).
 * The rtl check: every flop keeps its RTL name.
-* Detailed routing to zero violations, and sign-off's routing, drc and lvs
-  checks clean.
-* Memory clock leads of 51.3 ps or more at FF.
-* Global route without overflow and with setup met at SS before extraction.
-* The power grid (1.72% at sign-off), hold at every corner, port skew and
-  clock slew.
+* Detailed routing to zero violations, and global route without overflow
+  with setup met at SS before extraction.
+* The power grid (1.72% at sign-off).
 * Surviving mutants: each has a test that kills it or a proof of port
   equivalence by k-induction (`make formal`, failing on bad copies with
   `make formal-bad`); `setup_pending` never cleared is proved with the
@@ -104,34 +102,23 @@ by unit and the lane operand hold in doc/power.rst are of R4's layout.
 
 ## Open
 
-Each miss is a row of signoff/pending with its R6 figure.
-
-* Slew: 12 pins over 320 ps at SS (10 at TT, 11 at FF), worst
-  `sequencer/tested_shift[19]/D` at 413.7 ps (R6; R5: 1 pin). They sit on
-  long wires behind buffers that R6's ECO added, estimated from placement
-  and slower once routed, and on the test-enable tree that it cloned to
-  repair `scan_en` paths that sign-off holds constant. The ECO now repairs
-  setup in the functional mode and estimates the nets that its slew repair
-  makes at 1.5 times the resistance and twice the capacitance (measured on
-  R6 by flow/probes/wire_rc.tcl). R7 shows 0 slew pins after one round in
-  the flow's extraction, not yet at sign-off.
-* The ECO's route stops on one M3 spacing marker between bank 2's bottom
-  edge and its read data net `window_banks/read_data[1373]`, which the
-  router rerouted as a neighbour of changed nets (R7, three attempts, each
-  ending at one marker). Until that is fixed, `make signoff` stops in the
-  ECO stage. The next step is to keep ECO reroutes off the memories' edges
-  and try it on R7's routed database before a full run (R7 record, Next).
+* Release 1.0 is not made. It needs `make signoff` in one invocation from an
+  empty build folder at the release commit to reproduce R8's verdict; R8
+  continued R7's build, and its ECO stamp was renewed by hand after the fix
+  of round 3's session end (R8 record). The estimate from R8's stage times is
+  about 4 h at 8 threads.
 * Global placement still reverts to its least congested snapshot (run G2:
   three trials, none reaches the target).
-* The power tables by unit in doc/power.rst and the timing and clock
-  figures of doc/integration.rst are of R4's layout; R6's power totals are
-  in its record. The pin table and the scan chains are R6's.
-* Release 1.0 is not made, since the design is not signed off.
-* Small pieces of code are repeated (the duplicates tool, against 010e3bd):
-  the net walks of flow/checks/clock_gating.tcl, flow/checks/macro_lead.tcl
-  and flow/cts_post.tcl, the netlist writing of flow/views/netlist.tcl and
-  tests/scan/write_netlist.tcl, and the chain wiring of flow/scan_stitch.tcl
-  and flow/scan_restitch.tcl.
+* The first ECO route of R8 reached the same marker at bank 2's edge as R7
+  and needed a second attempt (1 h 3 min for the two), and the router's
+  report after that attempt still named the marker, which the written
+  database does not hold. Why the router keeps it is not known.
+* Small pieces of code are repeated (the duplicates tool): the net walks of
+  flow/checks/clock_gating.tcl, flow/checks/macro_lead.tcl and
+  flow/cts_post.tcl, the netlist writing of flow/views/netlist.tcl and
+  tests/scan/write_netlist.tcl, the chain wiring of flow/scan_stitch.tcl and
+  flow/scan_restitch.tcl, and the report count of flow/eco_drc.tcl and
+  flow/eco_route.tcl.
 
 ## Tools
 
