@@ -97,8 +97,9 @@ memory estimates where `make power` reads the SRAM views.
   -8.0 ps at SS on R5 against sign-off's +12.5 ps on the same path
   (doc/handoff.rst).
 * The own checks, each seen to fail on a broken input.
-* CI (`bash .ci/run`): 6 passed, 0 failed, 762 s on a clean clone of 89af60e
-  with an empty HOME and CI=true.
+* CI (`bash .ci/run`): 6 passed, 0 failed, 702 s on a clean clone of 31fc615
+  with an empty HOME and CI=true. The commit after it changes only this
+  README.
 
 ## Open
 
@@ -117,8 +118,9 @@ memory estimates where `make power` reads the SRAM views.
   flow/checks/clock_gating.tcl, flow/checks/macro_lead.tcl and
   flow/cts_post.tcl, the netlist writing of flow/views/netlist.tcl and
   tests/scan/write_netlist.tcl, the chain wiring of flow/scan_stitch.tcl and
-  flow/scan_restitch.tcl, and the report count of flow/eco_drc.tcl and
-  flow/eco_route.tcl.
+  flow/scan_restitch.tcl, the report count of flow/eco_drc.tcl and
+  flow/eco_route.tcl, and the driver and reader maps of
+  tests/formal/gates.py and tests/formal/share.py.
 
 ## Tools
 
