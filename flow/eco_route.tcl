@@ -32,9 +32,10 @@ proc eco_wire_destroy {block names} {
 }
 
 # Checks the markers of the router's report on the database as written, in a
-# new process (flow/eco_drc.tcl); returns how many stand.
+# new process (flow/eco_drc.tcl); returns how many stand. The copy is kept
+# when a marker stands, for a look at the shapes.
 proc eco_markers_checked {routed checked attempt out} {
-  set database $::env(RESULTS_DIR)/5_4_eco_route_check.odb
+  set database $::env(RESULTS_DIR)/5_4_eco_route_check_r$::env(ECO_ROUND)_a$attempt.odb
   write_db $database
   set ::env(ECO_DRC_DB) $database
   set ::env(ECO_DRC_REPORT) $routed
@@ -44,12 +45,14 @@ proc eco_markers_checked {routed checked attempt out} {
   if {[catch {exec {*}$::env(OPENROAD_EXE) -no_init -threads $::env(NUM_CORES) -exit $::env(ECO_DRC) >& $log} message]} {
     error "eco: the marker check failed ($log): $message"
   }
-  file delete -force $database
   set channel [open $checked]
   set first [gets $channel]
   close $channel
   if {![regexp {^# standing (\d+)$} $first -> standing]} {
     error "eco: no count in $checked"
+  }
+  if {$standing == 0} {
+    file delete -force $database
   }
   set line "eco: attempt $attempt, [eco_violations $routed] markers in the router's report, $standing of them stand on the database (flow/eco_drc.tcl)"
   puts $line
@@ -84,6 +87,12 @@ for {set attempt 1} {1} {incr attempt} {
     if {$violations > 0 && $violations <= $::env(ECO_MARKER_CHECKS)} {
       set violations [eco_markers_checked $drc $checked $attempt $out]
       set drc $checked
+    }
+    # each attempt's reports stay beside the last one's
+    foreach report [list $routed_drc $checked] {
+      if {[file exists $report]} {
+        file copy -force $report [file rootname $report]_r$::env(ECO_ROUND)_a$attempt.rpt
+      }
     }
     if {$violations == 0 || $attempt == 3} {
       break
