@@ -146,7 +146,8 @@ Not run or not shown
   the detailed route 1 h 38 min, the ECO 1 h 51 min, finish to own checks
   30 min).
 * The attempt-1 report of the marker check was overwritten by attempt 2, so
-  which shape stood after attempt 1 is not kept.
+  which shape stood after attempt 1 is not kept. The flow keeps each
+  attempt's reports since 687f293.
 * The router's marker after attempt 2 is not explained further than that it
   is absent from the written database; sign-off's routing and drc checks on
   the finished layout passed.

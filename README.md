@@ -113,7 +113,10 @@ memory estimates where `make power` reads the SRAM views.
 * The first ECO route of R8 reached the same marker at bank 2's edge as R7
   and needed a second attempt (1 h 3 min for the two), and the router's
   report after that attempt still named the marker, which the written
-  database does not hold. Why the router keeps it is not known.
+  database does not hold. Why the router keeps it is not known. The flow at
+  the head of main keeps each attempt's router report and marker check, and
+  the database copy where a marker stands, for the next run; otherwise it is
+  R8's.
 * Small pieces of code are repeated (the duplicates tool): the net walks of
   flow/checks/clock_gating.tcl, flow/checks/macro_lead.tcl and
   flow/cts_post.tcl, the netlist writing of flow/views/netlist.tcl and
