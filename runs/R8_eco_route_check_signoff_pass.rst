@@ -40,6 +40,19 @@ reports 1,385 violations on R7's router database (5_2_route_drt, which the
 router ended at zero), 901 of them end-of-line keep-out, so it is not used as
 a whole-die count.
 
+Up to the ECO
+-------------
+
+The databases through the detailed route are R6's byte for byte (R7 record),
+so R6's stage figures stand for R8 (R6 record). At the tree stage the flop
+clocks spread 61.2 ps at SS (330.3 to 391.5 ps, median 363.7) and 38.5 ps at
+FF, clock slew at the flops is at most 59.0 ps at SS, and the memory leads are
+53.0 to 66.4 ps at FF. Global route ends without overflow (M2 40.93%, M3
+35.35%, M4 38.42%, M5 21.06%, M6 30.67%, M7 4.07%) with setup +1.7 ps at SS
+after its repair and 171 hold buffers. The detailed route reaches zero
+violations in its sixth iteration (35,640, 8,279, 6,981, 347, 24, 0), 1 h
+10 min 14 s at 8 threads in R7, peak 32.8 GB.
+
 ECO stage
 ---------
 
@@ -151,3 +164,12 @@ Not run or not shown
 * The router's marker after attempt 2 is not explained further than that it
   is absent from the written database; sign-off's routing and drc checks on
   the finished layout passed.
+
+Next
+----
+
+* ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in one invocation from
+  an empty build folder at the release commit, to show that it reproduces
+  this verdict (about 4 h at 8 threads). The first ECO route is expected to
+  meet bank 2's marker again, and its reports and database copy are now
+  kept for a look at the shape.
