@@ -97,9 +97,9 @@ memory estimates where `make power` reads the SRAM views.
   -8.0 ps at SS on R5 against sign-off's +12.5 ps on the same path
   (doc/handoff.rst).
 * The own checks, each seen to fail on a broken input.
-* CI (`bash .ci/run`): 6 passed, 0 failed, 702 s on a clean clone of 31fc615
-  with an empty HOME and CI=true. The commit after it changes only this
-  README.
+* CI (`bash .ci/run`): 6 passed, 0 failed, 590 s on a clean clone of 522f5f2
+  with an empty HOME and CI=true. The commits after it change only the R8
+  record and this README.
 
 ## Open
 
