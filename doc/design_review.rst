@@ -224,3 +224,7 @@ implementation, and rows K from the review of the closure plan after run R3.
        continued R7's build: its ECO took 1 h 51 min in three rounds (the
        first route needed two attempts, 1 h 3 min), and finish to own checks
        30 min, so a whole run at its commit is estimated at about 4 h.
+       Run R9, the release run, ``make signoff`` in one invocation from an
+       empty build folder at 6e62047: 3 h 30 min 15 s, peak 33.3 GB
+       (synthesis to global route 27 min, detailed route 56 min, ECO in
+       three rounds 1 h 36 min, finish to own checks 31 min).

@@ -4,10 +4,12 @@ Integration notes
 bme is delivered as a hard macro with GDS, LEF, a netlist, Liberty timing
 models at SS, TT and FF, SPEF, the SDC of each mode and its power figures. It
 has one clock, ``clk``, and one asynchronous reset, ``rst_n``. The block
-passes sign-off on run R8, but release 1.0 has not been made. Figures in these
-notes are from run R8 (RTL 0449640, R6's detailed route, ECO of 8f2a212 and
-eb76d8c, finish of 61a6f29), the latest finished layout, unless marked, and
-the open items are listed at the end.
+passes sign-off on run R9, the release run of release 1.0: ``make signoff``
+in one invocation from an empty build folder at 6e62047, whose finished
+database is R8's byte for byte. Figures in these notes are from run R8 (RTL
+0449640, R6's detailed route, ECO of 8f2a212 and eb76d8c, finish of 61a6f29)
+and hold for R9's identical layout unless marked, and the open items are
+listed at the end.
 
 Placement in the SoC
 --------------------
@@ -221,23 +223,24 @@ section Scan description).
 Open items
 ----------
 
-Sign-off passes on R8 (``SIGNOFF PASS``, 28 checks passed) with no pending
-item. What is open for the release:
+Sign-off passes on R9 and R8 (``SIGNOFF PASS``, 28 checks passed) with no
+pending item. What is open in release 1.0:
 
 ===================================  ====================================
 item                                 state
 ===================================  ====================================
-release 1.0                          not made, because ``make signoff``
-                                     has not been run in one invocation
-                                     from an empty build folder at the
-                                     release commit (R8 continued R7's
-                                     build folder from the ECO stage)
 global placement                     still reverts to its least
                                      congested snapshot (run G2)
 power of the logic                   an upper estimate from propagated
                                      activity (power notes, Limits)
 repeated code                        small pieces of code are repeated
                                      (README, Open)
+ECO route marker                     the first ECO route leaves one M3
+                                     spacing marker at bank 2's edge,
+                                     mended by a second attempt, whose
+                                     router report still names it (R9
+                                     record); sign-off's routing and drc
+                                     checks pass
 ===================================  ====================================
 
 Setup and hold in the functional mode are met at every corner on R8 (setup
