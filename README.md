@@ -16,7 +16,7 @@ integration notes (doc/integration.rst) and the review table
 
 ## Status
 
-bme is signed off, and this is release 1.0 (see Release 1.0 below). Run R9
+bme is signed off in release 1.0, commit 2c7b5ec (section Release 1.0). Run R9
 (runs/R9_release_from_empty.rst), `make signoff NUM_CORES=8
 SIGNOFF_ARGS=--record` in one invocation in a fresh clone of 6e62047 with an
 empty build folder, ended `SIGNOFF PASS bme: 28 passed` with signoff/pending
@@ -61,8 +61,8 @@ memory estimates where `make power` reads the SRAM views.
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this note; the commit after it names its
-hash here. Its RTL, constraints, flow, sign-off configuration, tests and
+Release 1.0 is commit 2c7b5ec, the commit that added this note; CI passed on
+it (below). Its RTL, constraints, flow, sign-off configuration, tests and
 runs/signoff.csv are those of 6e62047, where R9 ran; it adds the R9 record
 and this README's text, which no stage or check reads. It holds the RTL and
 bench, the constraints of the functional and shift modes, the flow from
@@ -113,10 +113,9 @@ with the own checks passing, on R9. What stays open is listed under Open.
   -8.0 ps at SS on R5 against sign-off's +12.5 ps on the same path
   (doc/handoff.rst).
 * The own checks, each seen to fail on a broken input.
-* CI (`bash .ci/run`): 6 passed, 0 failed, 590 s on a clean clone of 522f5f2
-  with an empty HOME and CI=true; the CI at landing passed on 6e62047 in
-  647 s. CI on the release commit is run on a clean clone once it is made,
-  and the commit after it gives the result here.
+* CI (`bash .ci/run`) on a clean clone of the release commit 2c7b5ec with an
+  empty HOME and CI=true: 6 passed, 0 failed, 850 s. The commit after it
+  changes only this README.
 
 ## Open
 
