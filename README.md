@@ -114,8 +114,8 @@ with the own checks passing, on R9. What stays open is listed under Open.
   (doc/handoff.rst).
 * The own checks, each seen to fail on a broken input.
 * CI (`bash .ci/run`) on a clean clone of the release commit 2c7b5ec with an
-  empty HOME and CI=true: 6 passed, 0 failed, 850 s. The commit after it
-  changes only this README.
+  empty HOME and CI=true: 6 passed, 0 failed, 850 s. The commits after it
+  change only this README.
 
 ## Open
 
@@ -140,7 +140,12 @@ with the own checks passing, on R9. What stays open is listed under Open.
   tests/scan/write_netlist.tcl, the chain wiring of flow/scan_stitch.tcl and
   flow/scan_restitch.tcl, the report count of flow/eco_drc.tcl and
   flow/eco_route.tcl, and the driver and reader maps of
-  tests/formal/gates.py and tests/formal/share.py.
+  tests/formal/gates.py and tests/formal/share.py. The tool's largest pairs
+  over the whole tree are in the RTL: the block bookkeeping of
+  rtl/bme_ctu_loader.sv and rtl/bme_ref_loader.sv (14 runs, the longest 26
+  lines) and the two SRAM wrappers rtl/bme_sram_256x128.sv and
+  rtl/bme_sram_64x256.sv, with the bench's two SRAM models in tb/sram/. They
+  stand in release 1.0, whose RTL is the signed-off one.
 
 ## Tools
 
