@@ -10,7 +10,7 @@ SIM_MODELS := tb/sram/fakeram7_64x256.sv tb/sram/fakeram_256x128.sv tb/cells/ICG
 
 .PHONY: all bench model cases signoff views ci ci-model ci-signoff ci-xcheck ci-formal ci-flow ci-early xcheck xcheck-bad
 
-all: views
+all: views rev1_1-views
 
 # model and cases
 model:
@@ -35,20 +35,26 @@ bench: $(BUILD)/bench/Vbme_tb
 		[ "$$last" = "BENCH PASS" ] || fail=1; \
 	done; exit $$fail
 
-# sign-off: the command's verdict on the finished layout, then the project's own
-# checks, each on one line; a miss of either fails the target
+# sign-off of both releases: each configuration's verdict on its finished
+# layout, then the project's own checks on it, each on one line; a miss of any
+# fails the target
 OWN_CHECKS := xcheck scan-sim own-checks views-check
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS ?=
 
-signoff: finish views
-	@mkdir -p $(BUILD)/own
+signoff: finish views rev1_1-finish rev1_1-views
+	@mkdir -p $(BUILD)/own $(REV11)/own
 	signoff run signoff/bme.toml -j $(NUM_CORES) $(SIGNOFF_ARGS); verdict=$$?; \
+	signoff run signoff/bme_rev1_1.toml -j $(NUM_CORES) $(SIGNOFF_ARGS); verdict_rev1_1=$$?; \
 	failed=0; for check in $(OWN_CHECKS); do \
 		if $(MAKE) --no-print-directory $$check >$(BUILD)/own/$$check.log 2>&1; then echo "PASS $$check"; \
 		else echo "FAIL $$check (see $(BUILD)/own/$$check.log)"; failed=$$((failed + 1)); fi; \
 	done; \
-	echo "own checks: $$failed failed"; [ $$verdict = 0 ] && [ $$failed = 0 ]
+	for check in $(REV11_OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check >$(REV11)/own/$$check.log 2>&1; then echo "PASS $$check"; \
+		else echo "FAIL $$check (see $(REV11)/own/$$check.log)"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "own checks: $$failed failed"; [ $$verdict = 0 ] && [ $$verdict_rev1_1 = 0 ] && [ $$failed = 0 ]
 
 include flow/flow.mk
 include flow/views/views.mk
@@ -56,10 +62,11 @@ include flow/power/power.mk
 include flow/checks/checks.mk
 include tests/scan/scan.mk
 include tests/formal/formal.mk
+include eco/rev1_1/rev1_1.mk
 
 # ci: the checks that every landing runs, one line each, then a count. The
 # functional checks run beside the flow, which takes most of the time.
-CI_CHECKS := ci-model ci-signoff ci-xcheck ci-formal
+CI_CHECKS := ci-model ci-signoff ci-rev1_1 ci-xcheck ci-formal
 CI_FLOW := ci-flow ci-early
 # CI places without the timing- and routability-driven modes (2 instead of 10
 # minutes); what it checks on the placed database (constraints, floorplan,

@@ -27,7 +27,7 @@ cmd_ready          out  1      west  command word accepted
 cmd_data           in   64     west  job and configuration words
 res_valid          out  1      east  result offered
 res_ready          in   1      east  result accepted
-res_data           out  64     east  refined vectors and cost
+res_data           out  64     east  refined vectors, cost and SAD
 scan_en            in   1      west  scan shift enable, test enable of every clock gate
 scan_in            in   16     west  scan chain inputs
 scan_out           out  16     east  scan chain outputs
@@ -149,11 +149,13 @@ l0_y        17:13  refined L0 offset, vertical
 l1_x        22:18  refined L1 offset, horizontal
 l1_y        27:23  refined L1 offset, vertical
 cost        43:28  cost of the last iteration's winner
-(zero)      63:44
+sad         58:44  decimated SAD of the same candidate, unsigned
+(zero)      63:59
 ==========  =====  ========================================================
 
-Offsets are 5-bit two's complement, from -8 to +8. The search and its cost
-are defined in the plan.
+Offsets are 5-bit two's complement, from -8 to +8. The search, its cost and
+``sad`` are defined in the plan. Release 1.0 drives bits 58:44 zero, and the
+field is present from revision 1.1 on.
 
 Jobs, slots and blocks
 ----------------------

@@ -59,6 +59,9 @@ cost is 65,535.
 The lowest cost wins, and a tie goes to the lowest ``k``. The winner's vector
 replaces the tested list's vector, which is then held in the next iteration.
 After iteration 5 the result word carries both vectors and the winner's cost.
+From revision 1.1 it also carries that winner's ``sad(k)`` as an unsigned
+15-bit field (``sad``, bits 58:44), so the cost less ``sad`` is the winner's
+rate term ``(lambda * bits(k)) >> 4``.
 
 Widths
 ~~~~~~

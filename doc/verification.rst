@@ -119,10 +119,9 @@ in the rate pipeline (``difference_valid <=``      two held results around the
 ``bme_ref_loader``                                 of the bank bursts: ready
                                                    stays low with three rows
                                                    held after a forced write
-reset of the ``bme_ctu_loader`` block pair count   ten of the twelve runs,
-inverted (read as: the count of one block is       most of them on the watchdog
-cleared outside reset)                             because the block never
-                                                   becomes valid
+``reset`` inverted in the enable of the clear of   proved equivalent
+block 7's pair count at release in                 (``formal-block_release``)
+``bme_ctu_loader``
 lane 0 reset stuck at 0                            proved equivalent
                                                    (``formal-lane_reset``)
 lane 4 accumulator gate on the inverted clock      proved equivalent in the
@@ -181,24 +180,32 @@ proof                       registers kept apart      registers tracked      res
                             winner, bank addresses
 ``formal-accumulate_edge``  accumulators, minimum,                           pass    40 s
                             winner, bank addresses
-``formal-setup_pending``    ``setup_pending``, valid  iteration setup,       pass    351 s
+``formal-setup_pending``    ``setup_pending``, valid  iteration setup,       pass    414 s
                             bits of the rate stages   rate stages, shuffle
                                                       register, lane stages
                                                       and accumulators,
                                                       minimum, winner, bank
                                                       addresses
+``formal-block_release``    none                      none                   pass    34 s
 ==========================  ========================  =====================  ======  =====
 
-The times are wall times of the make targets on commit 91ebd2c, model
-building included (``make -j2 formal-lane_reset formal-accumulate_edge`` and
-``make formal-setup_pending``). ``make formal-bad`` runs two proofs on a copy
-whose lane 0 never preloads its accumulator, which changes every result: the
-lane 0 proof, and the ``setup_pending`` proof with that fault added to its
-mutant, where lane 0's accumulator is tracked. It passes only if neither proof
-passes. On commit 91ebd2c both ended with the induction failing on the
-accumulator invariant (68 s for the target). Both targets are part of
-``make ci``, where ``make ci-formal NUM_CORES=4`` runs them one after another
-in 537 s (commit 57d90b2), beside the flow to placement.
+The times are wall times, model building included. The first two are those of
+``make -j2 formal-lane_reset formal-accumulate_edge`` on commit 91ebd2c. The
+other two come from ``make formal`` on release 1.0's RTL (2c7b5ec) with the
+invariants of revision 1.1 in tests/formal/setup.svh (below), beside a layout
+run on eight threads. ``make formal-bad`` runs three proofs on mutants that
+change the results. Two run on a copy whose lane 0 never preloads its
+accumulator, which changes every result: the lane 0 proof, and the
+``setup_pending`` proof with that fault added to its mutant, where lane 0's
+accumulator is tracked. On commit 91ebd2c both ended with the induction
+failing on the accumulator invariant. The third is the ``bme_ctu_loader``
+proof on a copy in which block 7 keeps its pair count through reset, so that a
+block reloaded after a reset in mid-load becomes valid early
+(``formal-bad-block_reset``). Its induction fails on the pair count register.
+The target passes only if none of the three proofs passes. Both targets are
+part of ``make ci``, where ``make ci-formal`` runs them one after another. On
+release 1.0's RTL, ``make formal`` took 8 min 29 s and ``make formal-bad``
+1 min 36 s.
 
 With ``setup_pending`` never cleared, the flag stays set after the first job,
 so the mutated copy reloads the iteration setup (the shifts, and the rows of
@@ -217,11 +224,22 @@ stopped after 43 and 59 minutes in the induction step, and PDR (ABC, after
 Tracked, with only ``setup_pending`` and the three valid bits of the rate
 pipeline kept apart, the proof passes at depth 2.
 
+Without its clear at release, block 7's pair count differs from the design's
+only if it is not zero when the block is released. The 3-bit count wraps to
+zero with the eighth pair, which makes the block valid, and a buffered pair
+for a valid or retiring block stays blocked until the block is free, so no
+pair is written to it. ``formal-block_release`` keeps no register apart and
+proves this with two invariants (tests/formal/blocks.svh): the pair count of a
+block that is not loading is zero, and a buffered pair whose block is valid or
+retiring is blocked. Without them the induction fails on the pair count
+register.
+
 A doubt about the command's verdicts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The command marked three mutants of this draw as proved equivalent, and a
-directed simulation of each mutated copy shows it to be visible at the ports.
+The command marked three mutants of this draw as proved equivalent. A
+directed simulation of the first two mutated copies shows them to be visible
+at the ports, and the third is proved equivalent by the project as well.
 
 ============================================  ================================
 mutant (verdict: equivalent)                  what the simulation shows
@@ -241,13 +259,18 @@ result register)                              starts at 0 in the simulation.
 ``bme_ref_loader`` (slot 4 never retires)     the first at result 12 of
                                               ``workload``, a job that ran on
                                               the old window of slot 4
-``reset`` inverted in the ``if (reset)`` of   ten of the twelve runs fail
-the ``bme_ctu_loader`` block pair count       (read as above)
+``reset`` inverted in the ``if (reset)`` of   the mutated netlist is port
+the ``bme_ctu_loader`` block pair count       equivalent
+                                              (``formal-block_release``)
 ============================================  ================================
 
-The last verdict rests on a reading of the mutation's text, because the
-command does not give the mutated netlist as RTL. No design change follows from
-these verdicts.
+The third verdict was first doubted on a reading of the mutation's text, as
+a count cleared outside reset, and a copy built that way fails ten of the
+twelve runs. The mutated netlist of the draw (mutants/mutated.v of ``signoff
+run signoff/bme.toml --only lock,design,bench,coverage,mutants``, mutant 95)
+inverts the reset term only in the enable of block 7's clear at release. That
+is the mutation that ``formal-block_release`` plants, so the verdict stands.
+No design change follows from these verdicts.
 
 Own checks
 ----------
@@ -273,10 +296,13 @@ traced on it, with the polarity that its flops and inverters give, and the
 check also fails unless there are 16 chains that hold every scan flop and
 every scan enable and test enable comes from ``scan_en``. The simulation has
 two states and no delays, so shift timing is left to sign-off's ``shift``
-mode, and the capture cycle is not simulated. Flops left out of the chains
-are named but do not fail the check (only the two synchronizer flops are).
-``make scan-sim-bad`` removes the clock of one flop and bypasses another, and
-passes only if the check fails on both. The bypass needs a direct
+mode, and the capture cycle is not simulated. The check also fails on any
+scan flop outside the chains and on any flop without scan outside the reset
+synchronizer, whose two flops are the only ones left out. ``make
+scan-sim-bad`` removes the clock of one flop and bypasses another, and passes
+only if the check fails on both; on a copy with spare cells it bypasses one
+flop and rebuilds another as a plain flop, and passes only if each is
+reported. The bypass needs a direct
 flop-to-flop scan link, so if repair ever buffers every link the fault case
 stops with an error and fails instead.
 
@@ -289,9 +315,139 @@ one exists and estimated parasitics otherwise, and says which. ``make
 own-checks-bad`` edits the layout in memory for each check (one flop hung on
 the clock root, every clock gate bypassed, every cell that has an SLVT twin
 swapped to it, a tenth bank added to the floorplan, every memory clock moved
-to the leaf of the latest flop) and passes only if each check fails.
+to the leaf of the latest flop, and a flop tied like a spare but not named
+as one) and passes only if each check fails.
+
+Spare cells stand unclocked, with tied inputs, outside the chains, for
+metal-only fixes. Instances whose names start with ``spare_`` are left out of
+the skew, clock gating and chain checks by rule, and each check prints how
+many it left out and why. A flop under any other name is judged as before.
 
 ``make views-check`` holds the hand-off views to being present, not empty and
 with the same pins in the LEF and the netlist, and the scan description to the
 chains and scan flops of the netlist. ``make views-check-bad``
 damages a copy and passes only if each fault is reported.
+
+Revision 1.1
+------------
+
+Revision 1.1 adds ``sad`` (bits 58:44) to the result word. Its model, cases
+and testbench are patches in eco/rev1_1/ (model.patch and bench.patch), which
+``make rev1_1-src`` applies with the RTL patch to a copy of rtl/, tb/ and
+model/ in build/rev1_1/src/. Release 1.0's model, cases and testbench are
+left as they are and still pass on its RTL.
+
+The patched model returns the SAD of the last iteration's winner in the
+result word. Its tests hold the field to worked values (flat content, limits
+of zero, and the largest SAD of 32,640 under an 80-bit rate term at lambda
+4095), and on textured, noisy and ramp content, over four lambdas, three
+predictor sets and three pairs of limits, they require the field to equal the
+SAD of the final vectors computed from the plan's definition, the cost less
+the field to equal the rate term of the final vectors, and bits 63:59 to be
+zero. The patched generator writes revision 1.1's cases into
+tests/cases/rev1_1/ with the runs and seeds of tests/cases/. The two sets
+differ in bits 58:44 of the expected results and in four jobs that the patched
+generator adds at the end of the second segment of ``config``, so that the
+field reaches its top bit:
+
+==========================================  ========  ======  ======  =======
+content                                     lambda    limits  sad     cost
+==========================================  ========  ======  ======  =======
+block of 255 over windows of 0              4095      0, 0    32,640  53,115
+block of 255 over windows of 0              0         8, 8    32,640  32,640
+textured block (215 to 255) over textured   24        8, 8    27,397  27,421
+windows (0 to 40)
+the same                                    4095      3, 2    27,482  30,553
+==========================================  ========  ======  ======  =======
+
+The last two winners move in both lists. Their images are added at the end of
+the pools, from a generator of their own, so every other case and the
+workload are unchanged. 1,053 of the 1,155 results have a SAD other than zero,
+and only these four reach 16,384 (bit 58).
+
+The revision 1.1 testbench reads tests/cases/rev1_1/ and has the twelve runs
+above. It compares every result word with the model's in full, as release
+1.0's does, and a mismatch names each field that differs (tag, l0, l1, cost,
+sad, bits 63:59). Bits 63:59 are also required to be zero in every result on
+their own, whatever the cases hold.
+
+==========================  ====================================================
+command                     does
+==========================  ====================================================
+``make rev1_1-model``       the patched model's tests
+``make rev1_1-cases``       writes tests/cases/rev1_1/ again from the patched
+                            model
+``make rev1_1-bench``       the twelve runs on the patched RTL, outside
+                            sign-off, in build/rev1_1/bench
+``make rev1_1-bench-bad``   the revision 1.1 testbench on release 1.0's RTL,
+                            which passes only if ``workload`` stops at its
+                            first result on ``sad``
+``make rev1_1-sad-bad``     ``config`` on a copy of the patched RTL whose sad
+                            bit 14 is held at 0
+                            (tests/cases/rev1_1_sad_bit14_bad.patch), which
+                            passes only if the run stops on ``sad`` at its
+                            first result of 16,384 or more
+``make rev1_1-formal``      ``make formal`` and ``make formal-bad`` on the
+                            patched RTL, in build/rev1_1/formal
+``make ci-rev1_1``          the patched model's tests, then ``signoff run
+                            signoff/bme_rev1_1.toml --only
+                            lock,design,bench,coverage,mutants``
+==========================  ====================================================
+
+With the four added jobs, ``make ci-rev1_1 NUM_CORES=3`` passed in 4 min 3 s,
+beside a layout run on eight threads (3 min 38 s to 4 min 13 s in three runs
+on the cases before them). All twelve runs pass on the patched RTL, and the
+workload gives ``search_cycles`` 109 and ``block_cycles`` 215, as in release
+1.0. Coverage reached 735 of 735 lines and 285 of 285 branches. The command
+caught 27 of 30 mutants over all modules (90 %, one more proved equivalent and
+one set aside) and 19 of 20 in control logic (95 %). No mutant of this draw
+lies in the new logic, and every survivor is proved equivalent at the ports
+of the patched RTL:
+
+=========================================  =======  ============================
+survivor (number in the draw)              draw     proof
+=========================================  =======  ============================
+``setup_pending`` never cleared in the     all      ``formal-setup_pending``
+sequencer (0)
+lane 0 reset stuck at 0 (11)               all      ``formal-lane_reset``
+lane 4 accumulator gate on the inverted    all      ``formal-accumulate_edge``
+clock (12)
+``reset`` inverted in the enable of the    control  ``formal-block_release``
+clear of block 7's pair count at release
+in ``bme_ctu_loader`` (95)
+=========================================  =======  ============================
+
+The first three are release 1.0's survivors in ``bme_sequencer``,
+``bme_reset_sync`` and ``bme_clock_gate``, which the patch does not touch. The
+fourth is the same mutation as mutant 95 of release 1.0's draw, which the
+command proved equivalent there. On revision 1.1's RTL the command's own proof
+ran out of time, so it counts as a survivor and the command reports 95 % in
+control logic. With the proof, all 20 control mutants are caught or proved
+equivalent, as in release 1.0.
+
+``make rev1_1-formal`` passed the four proofs on the patched RTL and saw the
+three bad inputs fail, in 7 min 50 s beside a layout run on eight threads. The
+``setup_pending`` proof needs four more invariants there (the last group of
+tests/formal/setup.svh), because the field reads the rate terms when the
+result is taken. They say that the lane costs and both stages of the minimum
+hold rows whose rate terms are set, and that both copies hold the same rate
+terms in the cycle in which the result is taken. Without them the induction
+failed on the result port's tail register. The invariants hold on release
+1.0's RTL as well, and ``make formal`` proves them there.
+
+On release 1.0's RTL, ``make rev1_1-bench-bad`` stops ``workload`` at its first
+result::
+
+  BENCH FAIL: result 0 of segment 0 differs in sad: expected tag 0 l0 (3,-3) l1 (-3,3) cost 929 sad 929 bits 63:59 00000, got tag 0 l0 (3,-3) l1 (-3,3) cost 929 sad 0 bits 63:59 00000
+
+A copy of the patched RTL whose result port sets bit 61 stopped ``workload``
+at its first result with ``bits 63:59 are 00100, not zero``. That copy was
+built by hand and is not a make target.
+
+Before the four ``config`` jobs were added, no case reached a SAD of 16,384
+(the largest was 10,591), and a copy of the patched RTL with sad bit 14 held
+at zero passed all twelve runs. On the current cases that copy passes the
+other eleven runs, and ``make rev1_1-sad-bad`` stops ``config`` at the first
+added job::
+
+  BENCH FAIL: result 35 of segment 1 differs in sad: expected tag 35 l0 (0,0) l1 (0,0) cost 53115 sad 32640 bits 63:59 00000, got tag 35 l0 (0,0) l1 (0,0) cost 53115 sad 16256 bits 63:59 00000

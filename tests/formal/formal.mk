@@ -1,6 +1,6 @@
 # equivalence of surviving mutants at the ports, by k-induction
 FORMAL := $(BUILD)/formal
-FORMAL_PROOFS := lane_reset accumulate_edge setup_pending
+FORMAL_PROOFS := lane_reset accumulate_edge setup_pending block_release
 FORMAL_MEMORIES := window_banks.bank[0] window_banks.bank[1] window_banks.bank[2] window_banks.bank[3] \
 	window_banks.bank[4] window_banks.bank[5] window_banks.bank[6] window_banks.bank[7] ctu_buffer
 
@@ -17,6 +17,9 @@ setup_pending_apart := setup
 setup_pending_tracked := setup datapath
 setup_pending_invariants := control results setup
 
+block_release_patch := block_release
+block_release_invariants := blocks
+
 # lane 0 never preloads its accumulator: every result changes
 lane_first_patch := lane_first
 lane_first_apart := $(lane_reset_apart)
@@ -28,6 +31,11 @@ setup_first_apart := $(setup_pending_apart)
 setup_first_tracked := $(setup_pending_tracked)
 setup_first_invariants := $(setup_pending_invariants)
 
+# block 7 keeps its pair count through reset: reloaded after a reset in mid-load,
+# it turns valid early
+block_reset_patch := block_reset
+block_reset_invariants := $(block_release_invariants)
+
 .PHONY: formal formal-bad
 
 formal: $(addprefix formal-,$(FORMAL_PROOFS))
@@ -37,8 +45,8 @@ formal-%: formal-model-%
 	grep -q 'DONE (PASS' $(FORMAL)/$*/sby.log
 
 # the proof must fail on a mutant that changes the results, with registers
-# kept apart and with registers tracked
-formal-bad: formal-bad-lane_first formal-bad-setup_first
+# kept apart, with registers tracked and with every register shared
+formal-bad: formal-bad-lane_first formal-bad-setup_first formal-bad-block_reset
 
 formal-bad-%: formal-model-%
 	(cd $(FORMAL)/$* && timeout 3600 sby -f proof.sby >sby.log 2>&1); grep 'DONE' $(FORMAL)/$*/sby.log
@@ -52,7 +60,7 @@ formal-model-%:
 		sed -E 's/\b(bme(_[a-z0-9_]+)?)\b/\1_mutant/g' $(FORMAL)/$*/rtl/$$file >$(FORMAL)/$*/mutant/$$file; \
 	done
 	cat $(addprefix tests/formal/,$(addsuffix .svh,$($*_invariants))) >$(FORMAL)/$*/invariants.svh
-	cat $(addprefix tests/formal/,$(addsuffix .apart,$($*_apart))) >$(FORMAL)/$*/apart.txt
+	cat /dev/null $(addprefix tests/formal/,$(addsuffix .apart,$($*_apart))) >$(FORMAL)/$*/apart.txt
 	$(if $($*_tracked),cat $(addprefix tests/formal/,$(addsuffix .tracked,$($*_tracked))) >$(FORMAL)/$*/tracked.txt)
 	printf '%s\n' 'read_verilog -lib tests/formal/boxes.v' \
 		'read_slang --top bme_pair --ignore-timing -I $(FORMAL)/$* tests/formal/memories.sv $(RTL) $(addprefix $(FORMAL)/$*/mutant/,$(notdir $(RTL))) tests/formal/pair.sv' \

@@ -161,3 +161,13 @@
       end
     end
   end
+
+  // the minimum, and the result word that reads the rate terms
+  always_comb begin
+    assert (!gold.lane_array.cost_valid || rated);
+    assert (!gold.select.minimum1_valid || rated);
+    assert (!gold.select.minimum2_valid || rated);
+    if (gold.sequencer.result_valid) begin
+      assert (mutant.select.preload == gold.select.preload);
+    end
+  end
