@@ -1,11 +1,17 @@
 set block [ord::get_db_block]
 set flops {}
 set flop_insts {}
+set spares 0
 foreach pin [flop_clock_pins] {
   set term [sta::sta_to_db_pin $pin]
-  dict set flops "[[$term getInst] getName]/[[$term getMTerm] getName]" none
   dict set flop_insts [[$term getInst] getName] 1
+  if {[spare_cell [$term getInst]]} {
+    incr spares
+    continue
+  }
+  dict set flops "[[$term getInst] getName]/[[$term getMTerm] getName]" none
 }
+report_spares "the clock gating" $spares
 
 # Walk the clock network from the clk port through buffers, inverters and clock
 # gates. A flop reached behind an ICG output counts as gated.

@@ -3,7 +3,12 @@
 set name clock_skew_[string tolower $corner]_ps
 set arrivals {}
 set unclocked {}
+set spares 0
 foreach pin [flop_clock_pins] {
+  if {[spare_cell [[sta::sta_to_db_pin $pin] getInst]]} {
+    incr spares
+    continue
+  }
   set arrival [clock_arrival $pin max]
   if {$arrival eq ""} {
     lappend unclocked [get_full_name $pin]
@@ -11,6 +16,7 @@ foreach pin [flop_clock_pins] {
     lappend arrivals [list $arrival [get_full_name $pin]]
   }
 }
+report_spares "the skew at $corner" $spares
 if {[llength $arrivals] == 0} {
   record $name "" "at most 80" 0 "no flop has a clock arrival"
   return

@@ -70,6 +70,21 @@ proc check_liberty {} {
   }
 }
 
+# Spare cells stand unclocked, with tied inputs and outside the chains, until a
+# metal-only fix takes one, so the flop checks leave out every instance whose name
+# starts with this prefix and say how many they left out.
+set spare_prefix spare_
+
+proc spare_cell {inst} {
+  global spare_prefix
+  return [string match $spare_prefix* [$inst getName]]
+}
+
+proc report_spares {check count} {
+  global spare_prefix
+  puts "spare flops: $count named $spare_prefix* left out of $check, as spare cells stand unclocked for metal-only fixes"
+}
+
 # flop clock pins, the memories left out
 proc flop_clock_pins {} {
   set pins {}

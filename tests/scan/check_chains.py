@@ -8,6 +8,14 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S"
 # the compare window, in cycles after the longest possible chain has filled
 WINDOW = 512
 
+# Spare cells stand unclocked, with tied inputs and outside the chains, until a
+# metal-only fix takes one, so every instance whose name starts with this prefix
+# is left out of the lists of flops and test enables outside the chains.
+SPARE_PREFIX = "spare_"
+
+# the only flops allowed without scan, since they must not shift
+SYNCHRONIZER = "reset_sync/"
+
 
 class Netlist:
     def __init__(self, path, cells):
@@ -191,6 +199,7 @@ def trace(options):
 
     scan_flops = sorted(name for name, (cell, _) in netlist.instances.items() if cells[cell]["kind"] == "scan_flop")
     plain_flops = sorted(name for name, (cell, _) in netlist.instances.items() if cells[cell]["kind"] == "flop")
+    spares = {name for name in netlist.instances if plain(name).startswith(SPARE_PREFIX)}
     inputs = port_bits(netlist.ports, "scan_in")
     outputs = port_bits(netlist.ports, "scan_out")
     if len(inputs) != options.chains or len(outputs) != options.chains:
@@ -199,6 +208,8 @@ def trace(options):
     # every scan enable and clock gate test enable on scan_en
     unfed = []
     for instance, (cell, pins) in sorted(netlist.instances.items()):
+        if instance in spares:
+            continue
         for pin in cells[cell].get("test_pins", []):
             source, _, problem = design.through_buffers(design.net(instance, pin))
             if problem or source != ("port", "scan_en"):
@@ -245,11 +256,13 @@ def trace(options):
         chain["inverting"] = inversions % 2 == 1
         chains.append(chain)
 
-    uncovered = [plain(name) for name in scan_flops if name not in owner]
+    left_out = {name for name in scan_flops + plain_flops if name in spares and name not in owner}
+    uncovered = [plain(name) for name in scan_flops if name not in owner and name not in left_out]
     result = {
         "chains": chains,
-        "scan_flops": len(scan_flops),
-        "plain_flops": [plain(name) for name in plain_flops],
+        "scan_flops": len([name for name in scan_flops if name not in left_out]),
+        "plain_flops": [plain(name) for name in plain_flops if name not in left_out],
+        "spare_flops": len(left_out),
         "uncovered": uncovered,
         "problems": problems,
         "cycles": len(scan_flops) + len(plain_flops) + WINDOW,
@@ -347,6 +360,12 @@ def judge(options):
     if expected["uncovered"]:
         names = ", ".join(expected["uncovered"][:5])
         failures.append(f"{len(expected['uncovered'])} scan flops in no chain ({names})")
+    unscanned = [name for name in expected["plain_flops"] if not name.startswith(SYNCHRONIZER)]
+    if unscanned:
+        names = ", ".join(unscanned[:5])
+        failures.append(f"{len(unscanned)} flops without scan outside the reset synchronizer ({names})")
+    print(f"spare flops: {expected['spare_flops']} named {SPARE_PREFIX}* left out of the chains, "
+          "as spare cells stand unclocked for metal-only fixes")
     if failures:
         print(f"SCAN FAIL {'; '.join(failures)}")
         sys.exit(1)

@@ -1,7 +1,9 @@
 read_db $::env(SCAN_DB)
 
-if {[info exists ::env(SCAN_FAULT)] && $::env(SCAN_FAULT) ne ""} {
-  source $::env(SCAN_FAULT)
+if {[info exists ::env(SCAN_FAULT)]} {
+  foreach script $::env(SCAN_FAULT) {
+    source $script
+  }
 }
 
 # physical-only cells (taps, fillers, decaps) carry no signal
