@@ -1,3 +1,4 @@
+yosys -import
 foreach lib $::env(BME_LIBS) {
   read_liberty -lib -ignore_miss_func $lib
 }

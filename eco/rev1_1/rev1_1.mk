@@ -55,12 +55,14 @@ $(REV11_WORK)/cones/patch.tcl: $(REV11_STAMPS)/synth.done $(FLOW_STAMPS)/synth.d
 	  yosys -q -c eco/rev1_1/flatten.tcl >$(@D)/revision.log 2>&1
 	$(PYTHON) eco/rev1_1/cones.py --base $(@D)/base.json --revision $(@D)/revision.json --patch $@ | tee $(@D)/cones.log
 
-# each round's figures of skew, memory clock lead and gating, beside its log
+# Each round's skew, memory clock lead and gating are measured on a copy of its
+# routed database, beside the next round; the stage waits for them at its end.
 define rev1_1_round_checks
-	-$(MAKE) --no-print-directory own-checks CHECKS_DB=$(REV11_RESULTS)/5_2_route.odb \
+	mkdir -p $(REV11_WORK)/checks_round$(1)/db; \
+	for suffix in odb spef sdc; do cp $(REV11_RESULTS)/5_2_route.$$suffix $(REV11_WORK)/checks_round$(1)/db/; done; \
+	( $(MAKE) --no-print-directory own-checks CHECKS_DB=$(REV11_WORK)/checks_round$(1)/db/5_2_route.odb \
 	  CHECKS_WORK=$(REV11_WORK)/checks_round$(1) CHECKS_FLOORPLAN=$(FLOW_RESULTS)/2_floorplan.odb \
-	  >$(REV11_LOGS)/5_4_eco_checks_r$(1).log 2>&1
-	grep -E '^(skew at|lead at|clock gating:|PASS|FAIL)' $(REV11_LOGS)/5_4_eco_checks_r$(1).log || true
+	  >$(REV11_LOGS)/5_4_eco_checks_r$(1).log 2>&1 || true ) &
 endef
 
 $(REV11_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.done $(REV11_WORK)/cones/patch.tcl $(FLOW_STAMPS)/rev1_1_eco.hash
@@ -85,14 +87,16 @@ $(REV11_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.done $(REV11_WORK)/cones/patch.tcl 
 	    RUN_LOG_NAME_STEM=5_4_eco_route$$suffix ECO_ROUND=$$round; \
 	  $(FLOW_TIME) $(REV11_LOGS)/5_4_eco_check$$suffix.time $(REV11_ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) \
 	    RUN_LOG_NAME_STEM=5_4_eco_check$$suffix ECO_DATABASE=5_2_route.odb ECO_SPEF=5_2_route.spef ECO_LABEL=$$label; \
-	  $(MAKE) --no-print-directory rev1_1-round-checks REV11_ROUND=$$round; \
+	  $(call rev1_1_round_checks,$$round); \
+	done; \
+	wait
+	for round in $$(seq 1 $(REV11_ROUNDS)); do \
+	  echo "round $$round:"; grep -E '^(skew at|lead at|clock gating:|spare flops:)' $(REV11_LOGS)/5_4_eco_checks_r$$round.log || true; \
 	done
 	$(REV11_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-.PHONY: rev1_1-round-checks rev1_1-eco rev1_1-finish
-rev1_1-round-checks:
-	$(call rev1_1_round_checks,$(REV11_ROUND))
+.PHONY: rev1_1-eco rev1_1-finish
 
 $(REV11_STAMPS)/finish.done: $(REV11_STAMPS)/eco.done $(FLOW_STAMPS)/finish.hash
 	$(REV11_ORFS) do-finish
