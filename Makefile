@@ -58,6 +58,7 @@ signoff: finish views rev1_1-finish rev1_1-views
 
 include flow/flow.mk
 include flow/views/views.mk
+include flow/views/pin_access.mk
 include flow/power/power.mk
 include flow/checks/checks.mk
 include tests/scan/scan.mk

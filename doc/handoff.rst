@@ -210,6 +210,28 @@ the clock tree (before run C2), which had neither GDS nor SPEF, the other
 seven views were built in 94 s with two jobs of two
 threads each, and the check reported exactly the GDS and the SPEF as missing.
 
+Pin access
+----------
+
+``make pin-access`` places bme from its LEF alone as a fixed macro in a
+scratch top level (flow/views/pin_access.tcl), whose die is 34.56 um larger on
+every side, a multiple of every track pitch. Each signal pin gets a port on M4
+at the die edge in front of it, and OpenROAD's global and detailed router
+route every net on M2 to M7. The trial passes only when each pin is joined to
+its port by the net's own metal, global routing has no overflow and the
+detailed route ends with no violation, and it prints the pins reached on each
+edge. ``PIN_ACCESS_LEF`` names another LEF. ``make pin-access-bad`` runs it
+on a copy with an M4 obstruction over ``clk`` that reaches past the outline
+(tests/cases/pin_access_bad.tcl), and passes only if the trial fails and names
+that pin.
+
+On release 1.0's LEF (run R10) all 572 signal pins were
+reached, 490 on the west edge and 82 on the east edge, with 0 violations in
+88 s of routing at two threads. The router found three access points on M4 at
+the outer edge of each pin, and each wire runs straight in on M4. The damaged
+copy failed with ``FAIL: pin clk of bme has no access point``. The ports face
+their pins head-on; an approach from another direction was not tried.
+
 Known limits
 ------------
 
@@ -228,5 +250,8 @@ Known limits
 * The LEF keeps the full rectangle as its size, so a placer treats the
   keep-out as part of the block. The monitor must be placed there as a fixed
   instance.
-* The M4 signal pins lie inside the M4 obstruction of the outline, which has
-  not been tried with a top-level router's pin access.
+* The M4 signal pins lie inside the M4 obstruction of the outline. OpenROAD's
+  router reaches every one of them from outside (section Pin access), because
+  its short check skips an overlap with an obstruction that lies inside the
+  net's own pin. A router or DRC tool that takes an obstruction over a pin as
+  a short would flag every pin; no such tool was tried.
