@@ -7,10 +7,36 @@ synth = "build/rev1_1/synth/results/asap7/bme/base/1_2_yosys.v"
 odb = "build/rev1_1/flow/results/asap7/bme/base/6_final.odb"
 gds = "build/rev1_1/flow/results/asap7/bme/base/6_final.gds"
 
-# release 1.0's routed layout after its ECO rounds, before fill
+# Release 1.0's routed layout after its ECO rounds, before fill. The ECO sweeps
+# the gates that fed zero to result bits 58:44 of both result entries; the list
+# is the ECO's report (build/rev1_1/flow/reports/asap7/bme/base/5_4_eco.rpt).
 [frozen]
 start = "build/rev1_1/start.odb"
 keep = ["placement", "pins", "pin_order", "outline"]
+reason = "gates that drove the constant zero of result bits 58:44 lose their loads to the copied cones and are swept"
+except = [
+  "result_port/_0892_", "result_port/_0893_", "result_port/_0894_", "result_port/_0895_", "result_port/_0896_",
+  "result_port/_0897_", "result_port/_0898_", "result_port/_0899_", "result_port/_0900_", "result_port/_0901_",
+  "result_port/_0902_", "result_port/_0903_", "result_port/_0904_", "result_port/_0905_", "result_port/_0906_",
+  "result_port/_0907_", "result_port/_0908_", "result_port/_0909_", "result_port/_0910_", "result_port/_0911_",
+  "result_port/_0914_", "result_port/_0915_", "result_port/_0916_", "result_port/_0917_", "result_port/_0920_",
+  "result_port/_0921_", "result_port/_0922_", "result_port/_0923_", "result_port/_0924_", "result_port/_0925_",
+  "result_port/_0926_", "result_port/_0927_", "result_port/_0928_", "result_port/_0929_", "result_port/_0930_",
+  "result_port/_0931_", "result_port/_0932_", "result_port/_0933_", "result_port/_0934_", "result_port/_0935_",
+  "result_port/_0937_", "result_port/_0938_", "result_port/_0939_", "result_port/_0940_", "result_port/_0941_",
+  "result_port/_0942_", "result_port/_0943_", "result_port/_0944_", "result_port/_0945_", "result_port/_0946_",
+  "result_port/_0947_", "result_port/_0948_", "result_port/_0949_", "result_port/_0950_", "result_port/_0951_",
+  "result_port/_0952_", "result_port/_0953_", "result_port/_0954_", "result_port/_0955_", "result_port/_0956_",
+  "result_port/_1208_", "result_port/_1209_", "result_port/_1210_", "result_port/_1211_", "result_port/_1212_",
+  "result_port/_1213_", "result_port/_1214_", "result_port/_1215_", "result_port/_1216_", "result_port/_1217_",
+  "result_port/_1218_", "result_port/_1219_", "result_port/_1220_", "result_port/_1222_", "result_port/_1223_",
+  "result_port/_1224_", "result_port/_1225_", "result_port/_1226_", "result_port/_1227_", "result_port/_1231_",
+  "result_port/_1232_", "result_port/_1233_", "result_port/_1234_", "result_port/_1235_", "result_port/_1236_",
+  "result_port/_1237_", "result_port/_1238_", "result_port/_1239_", "result_port/_1240_", "result_port/_1241_",
+  "result_port/_1242_", "result_port/_1243_", "result_port/_1244_", "result_port/_1245_", "result_port/_1246_",
+  "result_port/_1247_", "result_port/_1248_", "result_port/_1249_", "result_port/_1250_", "result_port/_1251_",
+  "result_port/_1252_", "result_port/_1253_", "result_port/_1254_", "result_port/_1256_", "result_port/_1257_",
+]
 
 [[mode]]
 name = "func"

@@ -87,7 +87,7 @@ $(REV11_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.done $(REV11_WORK)/cones/patch.tcl 
 	    RUN_LOG_NAME_STEM=5_4_eco_route$$suffix ECO_ROUND=$$round; \
 	  $(FLOW_TIME) $(REV11_LOGS)/5_4_eco_check$$suffix.time $(REV11_ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) \
 	    RUN_LOG_NAME_STEM=5_4_eco_check$$suffix ECO_DATABASE=5_2_route.odb ECO_SPEF=5_2_route.spef ECO_LABEL=$$label; \
-	  $(call rev1_1_round_checks,$$round); \
+	  $(call rev1_1_round_checks,$$round) \
 	done; \
 	wait
 	for round in $$(seq 1 $(REV11_ROUNDS)); do \
@@ -133,4 +133,23 @@ rev1_1-pin-access:
 
 .PHONY: rev1_1-views $(REV11_OWN_CHECKS)
 
+# pictures of revision 1.1's layout: signal routing over the cells, and the
+# spare groups with their reach
+REV11_IMAGES := $(REV11)/images
+
+rev1_1-images: $(REV11_STAMPS)/finish.done
+	mkdir -p $(REV11_IMAGES)
+	printf 'read_db %s\nsource %s\nwrite_spare_marks [ord::get_db_block] %s\nwrite_def %s\n' \
+	  $(REV11_RESULTS)/6_final.odb eco/rev1_1/spares_marks.tcl $(REV11_IMAGES)/spares_marks.txt \
+	  $(REV11_IMAGES)/bme.def >$(REV11_IMAGES)/write.tcl
+	$(OPENROAD) $(REV11_IMAGES)/write.tcl >$(REV11_IMAGES)/write.log 2>&1
+	klayout -zz -r flow/layout_image.py -rd style=wires -rd def_file=$(REV11_IMAGES)/bme.def \
+	  -rd image=$(REV11_IMAGES)/bme_routed.png -rd width=1500 -rd lefs="$(SPARES_LEFS)"
+	klayout -zz -r flow/layout_image.py -rd style=spares -rd def_file=$(REV11_IMAGES)/bme.def \
+	  -rd marks=$(REV11_IMAGES)/spares_marks.txt -rd limit=30 \
+	  -rd image=$(REV11_IMAGES)/bme_spares.png -rd width=1500 -rd lefs="$(SPARES_LEFS)"
+
+.PHONY: rev1_1-images
+
+include eco/rev1_1/spares.mk
 include eco/rev1_1/bench.mk
