@@ -228,3 +228,79 @@ implementation, and rows K from the review of the closure plan after run R3.
        empty build folder at 6e62047: 3 h 30 min 15 s, peak 33.3 GB
        (synthesis to global route 27 min, detailed route 56 min, ECO in
        three rounds 1 h 36 min, finish to own checks 31 min).
+
+Review of revision 1.1
+----------------------
+
+Revision 1.1 (the winner's ``sad`` in the result word, spare cells, built as
+an ECO on release 1.0's routed layout) was reviewed in the same way, against
+the requirements, the plan's section on the revision and the released design.
+The field's value was worked through stalls, back-pressure, invalid
+candidates and job changes without a fault: the rate-term registers move on
+at edge 13 at the earliest, after the result port has taken the word at edge
+10. The faults found are in the ECO and its sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Synthesis makes no scan flops and the ECO does not rerun the
+       floorplan's swap, so copied flops would land as plain flops in no
+       chain. The scan simulation named such flops without failing, and
+       sign-off compares scan in the functional mode only, so full scan
+       would be lost without a failure.
+     - serious
+     - The chain check now fails on any flop without scan outside the reset
+       synchronizer. In release 1.0's layout the flops of result bits 63:44
+       of both result entries already exist as scan flops on the chains
+       (they load zero), so the ECO copies only the combinational cones of
+       the 30 changed registers and no flop. The cone extraction stops with
+       an error on a cone that would copy a flop, since the ECO has no swap
+       and splice step.
+     - ``make scan-sim-bad`` (a plain functional flop is reported);
+       run R11: ``make rev1_1-scan-sim`` on 1.1's layout, with the chains
+       of release 1.0 (cones.py: 30 changed register inputs, 521 logic
+       cells copied, no flop)
+   * - E2
+     - Once the model and the cases carry the field, release 1.0's RTL,
+       whose bits 63:44 are zero, fails the first result of every bench run,
+       so 1.0's sign-off and CI fail from the same checkout.
+     - serious
+     - The model change, its tests, the bench change and 1.1's cases belong
+       to revision 1.1: patches in eco/rev1_1/ that make applies to a copy,
+       and case files of 1.1's own in tests/cases/rev1_1/. CI runs both
+       benches.
+     - ``make ci`` (``ci-signoff`` on release 1.0, ``ci-rev1_1`` on 1.1);
+       ``make rev1_1-bench-bad`` (1.1's bench stops on 1.0's RTL at the
+       first result and names the field)
+   * - E3
+     - Each constant load in 1.0 has its own tie cell, so tie cells of
+       result bits 58:44 would lose their loads and be swept, and a start
+       taken from the filled database forces fillers out. Either removal
+       fails the frozen placement comparison.
+     - serious
+     - The frozen start is release 1.0's routed database after its ECO rounds
+       and before fill (build/rev1_1/start.odb), and 1.1 is filled after its
+       own ECO. The sweep keeps tie cells in place. Bits 58:44 were flops,
+       not tie cells, so no tie cell loses its loads; the gates that fed them
+       zero are swept and listed under the frozen table's ``except``.
+     - run R11: sign-off's frozen check on 1.1 against build/rev1_1/start.odb
+   * - E4
+     - The own skew check fails on any flop without a clock arrival, which
+       an unclocked spare flop is, and the scan simulation on a flop in no
+       chain. Clocking the spares would load clock gate groups that have
+       3.7 ps of skew margin.
+     - serious
+     - Spare flops are plain flops under the name prefix ``spare_``, with
+       their clock tied low, outside the chains. The skew, clock gating and
+       chain checks leave that prefix out by rule and print the count and
+       the reason. A flop under any other name is judged as before.
+     - ``make own-checks-bad`` (a flop tied like a spare but not named as
+       one fails skew), ``make scan-sim-bad``; run R11: ``make rev1_1-own-checks`` and
+       ``make rev1_1-scan-sim`` with the spare count printed

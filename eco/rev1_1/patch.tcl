@@ -301,6 +301,27 @@ dict for {name inst} $new_cells {
 }
 report $out [format "eco: copied cells legalised at most %.1f um from their first places" [expr {$travel / 1000.0}]]
 
+# The copied cones come from synthesis without placement and missed setup by
+# 39.1 ps once routed (R11's first ECO). They are sized against their paths
+# before routing. The new nets have no extracted parasitics, so every net is
+# estimated from placement for this step. Cells of release 1.0 are held and
+# nothing is buffered, since a buffer before a held load stops the resizer
+# (RSZ-3006).
+foreach name $start_names {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setDoNotTouch 1
+  }
+}
+estimate_parasitics -placement
+eco_figures $out copied
+eco_func_mode 1
+repair_timing -setup -setup_margin $::env(REV11_COPY_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -skip_pin_swap -verbose
+eco_func_mode 0
+eco_figures $out sized
+detailed_placement -max_displacement {60 30}
+
 # spare cells in the free sites left
 set before_spares [llength [$block getInsts]]
 place_spare_cells
@@ -332,14 +353,6 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy [$net getWire]
   }
   incr rerouted
-}
-# Every cell of release 1.0 keeps its master: later repair rounds may buffer
-# around it but not resize or remove it.
-foreach name $start_names {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setDoNotTouch 1
-  }
 }
 report $out "eco: round 1, [expr {[llength [$block getInsts]] - $start_count}] cells added, [dict size $touched] nets rerouted"
 global_route -end_incremental

@@ -73,7 +73,8 @@ $(REV11_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.done $(REV11_WORK)/cones/patch.tcl 
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/1_synth.sdc $(REV11_RESULTS)/
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(REV11_RESULTS)/5_2_route.sdc
 	$(FLOW_TIME) $(REV11_LOGS)/5_4_eco.time $(REV11_ORFS) run RUN_SCRIPT=$(abspath eco/rev1_1/patch.tcl) \
-	  RUN_LOG_NAME_STEM=5_4_eco REV11_PATCH=$(REV11_WORK)/cones/patch.tcl REV11_SPARES=$(abspath eco/rev1_1/spares.tcl)
+	  RUN_LOG_NAME_STEM=5_4_eco REV11_PATCH=$(REV11_WORK)/cones/patch.tcl REV11_SPARES=$(abspath eco/rev1_1/spares.tcl) \
+	  REV11_COPY_SETUP_MARGIN=$(REV11_COPY_SETUP_MARGIN)
 	set -e; for round in $$(seq 1 $(REV11_ROUNDS)); do \
 	  suffix=; label=after; \
 	  if [ $$round -gt 1 ]; then \
@@ -81,7 +82,8 @@ $(REV11_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.done $(REV11_WORK)/cones/patch.tcl 
 	    cp $(REV11_RESULTS)/5_2_route.odb $(REV11_RESULTS)/$$input.odb; \
 	    cp $(REV11_RESULTS)/5_2_route.spef $(REV11_RESULTS)/$$input.spef; \
 	    $(FLOW_TIME) $(REV11_LOGS)/5_4_eco$$suffix.time $(REV11_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) \
-	      RUN_LOG_NAME_STEM=5_4_eco$$suffix ECO_ROUND=$$round ECO_INPUT=$$input ECO_SETUP_MARGIN=$(REV11_SETUP_MARGIN); \
+	      RUN_LOG_NAME_STEM=5_4_eco$$suffix ECO_ROUND=$$round ECO_INPUT=$$input ECO_SETUP_MARGIN=$(REV11_SETUP_MARGIN) \
+	      ECO_SLEW_MARGIN=$(REV11_SLEW_MARGIN) ECO_CAP_MARGIN=$(REV11_CAP_MARGIN); \
 	  fi; \
 	  $(FLOW_TIME) $(REV11_LOGS)/5_4_eco_route$$suffix.time $(REV11_ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) \
 	    RUN_LOG_NAME_STEM=5_4_eco_route$$suffix ECO_ROUND=$$round; \
