@@ -170,6 +170,15 @@ proc touch {item other} {
   return 0
 }
 
+proc touches_any {item members} {
+  foreach member $members {
+    if {[touch $item $member]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc pin_item {layer box} {
   list [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
@@ -193,14 +202,7 @@ foreach bterm [$block getBTerms] {
     set grown 0
     set rest {}
     foreach item $items {
-      set linked 0
-      foreach member $joined {
-        if {[touch $item $member]} {
-          set linked 1
-          break
-        }
-      }
-      if {$linked} {
+      if {[touches_any $item $joined]} {
         lappend joined $item
         set grown 1
       } else {
@@ -210,14 +212,7 @@ foreach bterm [$block getBTerms] {
     set items $rest
   }
   set target [pin_item $layer [$iterm getBBox]]
-  set connected 0
-  foreach member $joined {
-    if {[touch $target $member]} {
-      set connected 1
-      break
-    }
-  }
-  if {$connected} {
+  if {[touches_any $target $joined]} {
     dict incr reached $edge
   } else {
     puts "FAIL: pin $name of bme ($edge) is not reached from its port"
