@@ -322,6 +322,15 @@ eco_func_mode 0
 eco_figures $out sized
 detailed_placement -max_displacement {60 30}
 
+# The hold ends with the sizing: a held cell takes no supply connection, and
+# 4,203 cells that release 1.0 adds late get theirs from global_connect below.
+foreach name $start_names {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setDoNotTouch 0
+  }
+}
+
 # spare cells in the free sites left
 set before_spares [llength [$block getInsts]]
 place_spare_cells
