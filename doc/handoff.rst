@@ -232,6 +232,20 @@ the outer edge of each pin, and each wire runs straight in on M4. The damaged
 copy failed with ``FAIL: pin clk of bme has no access point``. The ports face
 their pins head-on; an approach from another direction was not tried.
 
+Revision 1.1
+------------
+
+``make rev1_1-views`` writes revision 1.1's views into build/rev1_1/views/ from
+its finished layout (build/rev1_1/flow/results/asap7/bme/base/6_final.odb),
+with the same scripts, and ``make rev1_1-views-check`` checks them. On run
+R11 the LEF, bme_scan.def and bme_scan.stil equal release 1.0's byte for byte
+(``cmp``): the ECO keeps every pin, the outline and every flop and scan link,
+and the abstract's obstructions cover each layer whole. ``make
+rev1_1-pin-access`` runs the pin-access trial on 1.1's LEF. The GDS, both
+netlists, the SPEF and the three timing models are new; the result outputs
+``res_data[58:44]`` now come from registers that carry the field instead of
+zero, with the same clock and output buffers.
+
 Known limits
 ------------
 

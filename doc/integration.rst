@@ -220,6 +220,66 @@ The chains in shift order and the shift protocol are handed over as
 bme_scan.def and bme_scan.stil, traced in the netlist view (Hand-off views,
 section Scan description).
 
+Revision 1.1
+------------
+
+Revision 1.1 adds the winner's distortion to the result word: ``sad`` in bits
+58:44, the decimated SAD of the candidate whose cost is in bits 43:28, so that
+mode decision forms its own rate term as cost less ``sad`` (interface, Result
+word). Bits 63:59 stay zero. Release 1.0 drives bits 58:44 zero, so a mode
+decision that reads the field must know which release it is connected to.
+Nothing else at the ports changes: the timing of ``res_data`` and the result
+budget are those of release 1.0, and the search and block cycle counts stay
+109 and 215.
+
+Revision 1.1 is an ECO on release 1.0's routed layout (run R11). Every cell
+of release 1.0 keeps its place, and the pins, their order and the outline are
+unchanged, as sign-off's frozen check confirms against release 1.0's routed
+database. Its LEF equals release 1.0's byte for byte (R11, ``cmp`` of the two views),
+so the SoC keeps 1.0's abstract. Its scan description (bme_scan.def and
+bme_scan.stil) is also 1.0's byte for byte, because the ECO changes no flop
+and no scan link. Its GDS, netlists, SPEF and timing models are new.
+
+The layout holds spare cells for later metal-only fixes: 36 groups of
+13 gates (two DFFHQNx1 flops, two NAND2x1, two NOR2x1, two INVx1, an AO22x1
+in place of a 2:1 multiplexer, which the kit's library lacks, an XOR2x2, an
+AOI22x1 and two BUFx2, all RVT) with a TIEHIx1 and a TIELOx1, 468 spare
+cells and 72 tie cells, 60.89 um2 in all (R11). Every logic cell has a group
+within 26.3 um of its centre (limit 30 um). The inputs of each group are tied
+to its own tie cells (the NAND2 inputs high, every other input low, the flops'
+clocks included) and the outputs are open. The cells are named
+``spare_g<N>_<gate>`` and are placed LOCKED. A metal-only fix disconnects the
+inputs that it uses from the group's tie net, connects them and the output to
+the nets of the fix, and reroutes those nets; base layers stay as they are. A
+spare flop is clocked by connecting its ``CLK`` to a leaf net of the clock
+tree near it, which adds load to that leaf, so skew is to be checked again.
+Spare flops have no scan and are outside the chains, and the own skew, gating
+and chain checks leave the ``spare_`` cells out by rule and print their count.
+
+Sign-off of revision 1.1 on run R11 (``SIGNOFF PASS bme_rev1_1``, 29
+checks), against release 1.0 on R9 and R10:
+
+=====================================  ====================  ====================
+figure                                 release 1.0           revision 1.1
+=====================================  ====================  ====================
+setup, func, SS / TT / FF (ps)         +11.0 / +163.5 /      +11.0 / +160.0 /
+                                       +219.3                +206.8
+hold, func, SS / TT / FF (ps)          +12.8 / +14.0 / +1.8  +13.2 / +14.7 / +1.3
+setup, shift, SS (ps)                  +458.8                +458.8
+clock skew, port skew, clock slew      69.5, 26.0, 41.8      69.3, 25.9, 41.8
+(ps)
+skew over all flops, SS / FF (ps)      76.3 / 58.0           76.1 / 57.8
+memory clock leads at FF (ps)          51.2 to 74.9          51.5 to 75.1
+IR drop, worst rail                    1.72%                 1.72%
+power, workload, TT                    54.9 mW               54.9 mW
+cells placed                           74,572                75,528
+=====================================  ====================  ====================
+
+The worst setup path of revision 1.1 is release 1.0's own; the new paths from
+the winner's registers through the rate-term multiplexer and the subtractor
+into the result registers meet setup after the ECO sized the copied cells
+(R11 record). The path of the worst hold at FF (1.3 ps) was not read.
+
 Open items
 ----------
 

@@ -138,6 +138,8 @@ rev1_1-pin-access:
 # pictures of revision 1.1's layout: signal routing over the cells, and the
 # spare groups with their reach
 REV11_IMAGES := $(REV11)/images
+# a window in um over the copied cones, beside bme_select
+REV11_IMAGE_WINDOW := 216 70 228 78
 
 rev1_1-images: $(REV11_STAMPS)/finish.done
 	mkdir -p $(REV11_IMAGES)
@@ -147,6 +149,9 @@ rev1_1-images: $(REV11_STAMPS)/finish.done
 	$(OPENROAD) $(REV11_IMAGES)/write.tcl >$(REV11_IMAGES)/write.log 2>&1
 	klayout -zz -r flow/layout_image.py -rd style=wires -rd def_file=$(REV11_IMAGES)/bme.def \
 	  -rd image=$(REV11_IMAGES)/bme_routed.png -rd width=1500 -rd lefs="$(SPARES_LEFS)"
+	klayout -zz -r flow/layout_image.py -rd style=wires -rd def_file=$(REV11_IMAGES)/bme.def \
+	  -rd window="$(REV11_IMAGE_WINDOW)" -rd image=$(REV11_IMAGES)/bme_routed_window.png -rd width=1500 \
+	  -rd lefs="$(SPARES_LEFS)"
 	klayout -zz -r flow/layout_image.py -rd style=spares -rd def_file=$(REV11_IMAGES)/bme.def \
 	  -rd marks=$(REV11_IMAGES)/spares_marks.txt -rd limit=30 \
 	  -rd image=$(REV11_IMAGES)/bme_spares.png -rd width=1500 -rd lefs="$(SPARES_LEFS)"

@@ -3,8 +3,8 @@
 bme is the bi-prediction joint motion search engine of a mobile HEVC encoder
 SoC. It refines the integer-pel vector pair of one 16 x 16 luma block at a time
 in nine SAD lanes, six iterations per search, and returns the refined pair and
-its cost to mode decision. It is one flat hard macro in ASAP7 at 1.0 GHz (SS,
-0.63 V, 100 C), with eight fakeram7_64x256 window banks and one fakeram_256x128
+its cost to mode decision, and from revision 1.1 the winner's SAD as well. It
+is one flat hard macro in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with eight fakeram7_64x256 window banks and one fakeram_256x128
 CTU memory.
 
 ![routed bme](runs/bme_routed.png)
@@ -16,136 +16,165 @@ integration notes (doc/integration.rst) and the review table
 
 ## Status
 
-bme is signed off in release 1.0, commit 2c7b5ec (section Release 1.0). Run R9
-(runs/R9_release_from_empty.rst), `make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record` in one invocation in a fresh clone of 6e62047 with an
-empty build folder, ended `SIGNOFF PASS bme: 28 passed` with signoff/pending
-empty, and every own check passed on the same layout (xcheck, scan-sim,
-own-checks, views-check), in 3 h 30 min at 8 threads with a peak of 33.3 GB.
-On the same build, `signoff run signoff/bme.toml -j 8 --release` (release
-bars, the record check against runs/signoff.csv) ended
-`SIGNOFF PASS bme: 29 passed` in 20 min 28 s. R9's finished database is R8's
-byte for byte and its figures are R8's to the last digit (R9 record), so the
-run-to-run spread at 8 threads is zero. Figures below are from R9's sign-off
-run and its own checks unless marked.
+Release 1.0 is signed off (commit 2c7b5ec, section Release 1.0) and was
+rebuilt on this machine from an empty build folder (run R10, at 1fdb5ad:
+`SIGNOFF PASS bme: 28 passed`, own checks pass, R9's figures to the last
+digit, 4 h 13 min at 8 threads, peak 33.8 GB). Revision 1.1 adds the winner's
+SAD to the result word and spare cells, as an ECO on release 1.0's routed
+layout (section Revision 1.1). Run R11 built it on R10's build folder at
+49a2fce and signed it off: `SIGNOFF PASS bme_rev1_1: 29 passed`, with every
+own check passing on its layout. Figures below are from R9's
+sign-off (release 1.0; R10 reads the same) and R11's (revision 1.1) unless
+marked.
 
-| target | specification | measured | run |
+| target | specification | release 1.0 (R9, R10) | revision 1.1 (R11) |
 |---|---|---|---|
-| search length | 110 cycles or fewer | 109 | R9 sign-off, bench |
-| block time, two pairs | 256 cycles or fewer | 215 | R9 sign-off, bench |
-| setup, func | met at 1,000 ps | +11.0 ps at SS, +163.5 at TT, +219.3 at FF | R9 sign-off |
-| setup, shift | met at 100 MHz | +458.8 ps at SS | R9 sign-off |
-| hold, func | met | +12.8 ps at SS, +14.0 at TT, +1.8 at FF | R9 sign-off |
-| skew, all flops | 80 ps or less | 76.3 ps at SS, 58.0 ps at FF | R9, `make own-checks` |
-| sign-off clock skew, port skew, clock slew | port skew 50 ps, clock slew 60 ps | 69.5 ps, 26.0 ps, 41.8 ps | R9 sign-off |
-| memory clock lead at FF | 40 ps or more | 51.2 to 74.9 ps | R9, `make own-checks` |
-| clock-gated flops | 85% or more | 97.2% | R9, `make own-checks` |
-| SLVT cells | 25% or less | 0.2% | R9, `make own-checks` |
-| utilization | 52% at the floorplan | 52.6% | R9, `make own-checks` |
-| cells | about 50,000 (plan 70,000) | 69,197 at synthesis, 74,572 placed | R9 sign-off |
-| outline | 1.5:1, keep-out 20 x 20 um, die at most 46,428 um2 | die 262.926 x 176.58 um (46,427.5 um2) | R9 sign-off |
-| power, workload | | 54.9 mW at TT (memories 31.5 at the specification's figure, clock tree 5.2, leakage 1.2) | R9 sign-off |
-| IR drop | 3% per rail | 1.72% VDD (12.0 mV), 1.58% VSS | R9 sign-off |
-| routing, DRC, LVS | clean | clean (DRC on the deck's judged windows; asap7 has no LVS deck, metal traced to cell pins) | R9 sign-off |
-| rtl | final netlist matches the RTL | pass, every register and macro input; 40 of 28,797 compare points (result data bits) on 20,000 random cycles, not proved | R9 sign-off |
-| electrical | slew 320 ps, capacitance per Liberty | no pin over at any corner (worst 256 ps, 18.7 fF of 23.04) | R9 sign-off |
-| mutants | 85% of 30, 70% of 20 control | 90.0%, 100% | R9 sign-off |
-| coverage | 90% lines and branches | 100% | R9 sign-off |
-| scan | 16 chains | 16 chains of 533 to 556 flops shift | R9, `make scan-sim` |
-
-Power by class and unit from `make power` on R8's layout, which is R9's byte
-for byte (doc/power.rst):
-49.1 mW at TT on the workload (42.8 at SS, 60.9 at FF), 6.1 mW idle and
-7.9 mW in a long stall at TT. Sign-off's 54.9 mW counts the specification's
-memory estimates where `make power` reads the SRAM views.
+| search length | 110 cycles or fewer | 109 | 109 (R11 sign-off, bench) |
+| block time, two pairs | 256 cycles or fewer | 215 | 215 |
+| setup, func | met at 1,000 ps | +11.0 ps at SS, +163.5 at TT, +219.3 at FF | +11.0 ps at SS, +160.0 at TT, +206.8 at FF |
+| setup, shift | met at 100 MHz | +458.8 ps at SS | +458.8 ps at SS |
+| hold, func | met | +12.8 ps at SS, +14.0 at TT, +1.8 at FF | +13.2 ps at SS, +14.7 at TT, +1.3 at FF |
+| skew, all flops | 80 ps or less | 76.3 ps at SS, 58.0 ps at FF (`make own-checks`) | 76.1 ps at SS, 57.8 ps at FF (`make rev1_1-own-checks`, 72 spare flops left out) |
+| sign-off clock skew, port skew, clock slew | port skew 50 ps, clock slew 60 ps | 69.5 ps, 26.0 ps, 41.8 ps | 69.3 ps, 25.9 ps, 41.8 ps |
+| memory clock lead at FF | 40 ps or more | 51.2 to 74.9 ps | 51.5 to 75.1 ps |
+| clock-gated flops | 85% or more | 97.2% | 97.2% (spare flops left out) |
+| SLVT cells | 25% or less | 0.2% | 0.4% |
+| utilization | 52% at the floorplan | 52.6% | 52.6% (1.0's floorplan; sign-off reads 54.4% of the core placed, against 54.2%) |
+| cells | about 50,000 (plan 70,000) | 69,197 at synthesis, 74,572 placed | 69,546 at synthesis, 75,528 placed (1,061 added, 105 removed, none moved or resized) |
+| outline | 1.5:1, keep-out 20 x 20 um, die at most 46,428 um2 | die 262.926 x 176.58 um (46,427.5 um2) | the same; pins, pin order and outline frozen |
+| power, workload | | 54.9 mW at TT | 54.9 mW at TT |
+| IR drop | 3% per rail | 1.72% VDD (12.0 mV), 1.58% VSS | 1.72% VDD (12.0 mV) |
+| routing, DRC, LVS | clean | clean | clean |
+| equiv, rtl | final netlist matches | pass | pass, against 1.1's synthesis and its RTL |
+| electrical | slew 320 ps, capacitance per Liberty | no pin over at any corner | no pin over at any corner |
+| mutants | 85% of 30, 70% of 20 control | 90.0%, 100% | 90.0%, 95% (the survivor proved equivalent by the project, section Open) |
+| coverage | 90% lines and branches | 100% | 100% |
+| scan | 16 chains | 16 chains of 533 to 556 flops shift | the same chains (scan description equal to 1.0's) |
+| spare cells | a group within about 30 um of every logic cell | | 36 groups, 468 cells and 72 ties, 60.89 um2, 26.3 um at most |
+| pin access of the abstract | every signal pin reached | 572 of 572, 0 violations (R10) | 572 of 572, 0 violations |
 
 ## Release 1.0
 
-Release 1.0 is commit 2c7b5ec, the commit that added this note; CI passed on
-it (below). Its RTL, constraints, flow, sign-off configuration, tests and
-runs/signoff.csv are those of 6e62047, where R9 ran; it adds the R9 record
-and this README's text, which no stage or check reads. It holds the RTL and
-bench, the constraints of the functional and shift modes, the flow from
-synthesis to GDS with its ECO stage, the hand-off views (`make views`,
-doc/handoff.rst), the sign-off configuration in signoff/ and the documents in
-doc/. Verdict: `SIGNOFF PASS bme` (28 passed, and 29 with the release bars)
-with the own checks passing, on R9. What stays open is listed under Open.
+Release 1.0 is commit 2c7b5ec. Its RTL, constraints, flow, sign-off
+configuration, tests and runs/signoff.csv are those of 6e62047, where run R9,
+`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in one invocation in a fresh
+clone with an empty build folder, ended `SIGNOFF PASS bme: 28 passed` with
+the own checks passing (runs/R9_release_from_empty.rst); with the release
+bars it passed 29. Its layout is rebuilt from this checkout: rtl/, tb/,
+model/, tests/cases/ and the flow that builds it are unchanged, so `make
+finish views` gives release 1.0's layout and views, and `signoff run
+signoff/bme.toml` signs it off (R10, runs/R10_release_rebuilt.rst).
+
+## Revision 1.1
+
+Revision 1.1 carries `sad`, bits 58:44 of the result word: the decimated SAD
+of the candidate whose cost is in bits 43:28, so that cost less sad is that
+candidate's rate term (doc/interface.rst, Result word). It keeps release 1.0's
+pins, outline, abstract (its LEF is 1.0's byte for byte) and scan chains,
+and adds spare cells for metal-only fixes. It is built as follows, each step
+a make target that redoes when its inputs' content changes:
+
+* `make rev1_1-src` applies the patches in eco/rev1_1/ (RTL, model, bench) to
+  a copy of rtl/, tb/ and model/ in build/rev1_1/src/; 1.1's cases are in
+  tests/cases/rev1_1/ and its design description in eco/rev1_1/design.json;
+* `make rev1_1-synth` synthesises the patched RTL with release 1.0's script;
+* `make rev1_1-eco` starts from release 1.0's routed database after its ECO
+  rounds and before fill (copied to build/rev1_1/start.odb), copies the fan-in
+  cones of the registers that the patch changes (eco/rev1_1/cones.py), sweeps
+  the dead gates, places and sizes the new cells in free sites with every
+  cell of 1.0 locked, places the spare cells (eco/rev1_1/spares.tcl), routes
+  the changed nets with release 1.0's ECO route, extracts, measures skew,
+  memory leads and gating, and fills; `make rev1_1-finish` writes the GDS;
+* `make rev1_1-views` writes the hand-off views into build/rev1_1/views/;
+* `signoff run signoff/bme_rev1_1.toml` signs it off with the locked limits,
+  a `[frozen]` table against the start database, equivalence with the
+  resynthesised netlist and the rtl check against the patched RTL.
+
+`make signoff` runs both releases: release 1.0's flow, views, sign-off and own
+checks, then revision 1.1's ECO, views, sign-off and own checks
+(`rev1_1-xcheck`, `rev1_1-scan-sim`, `rev1_1-own-checks`,
+`rev1_1-views-check`, `rev1_1-pin-access`).
+
+Revision 1.1 is release 1.1, the commit that adds this note: its RTL patch, ECO
+scripts and sign-off configuration are those of 49a2fce, where run R11 ran,
+and the later commits add records, documents, pictures, the window of
+`make rev1_1-images` and the figures that `--record` wrote to
+runs/signoff.csv. Verdict on R11 (runs/R11_revision_1_1_eco.rst):
+`signoff run signoff/bme_rev1_1.toml -j 8 --record` ended
+`SIGNOFF PASS bme_rev1_1: 29 passed; not applicable: antenna, rebuilt,
+levels, faults, record` in 19 min 47 s (peak 11.2 GB), and every own check
+passed on 1.1's layout (`rev1_1-xcheck`, `rev1_1-scan-sim`,
+`rev1_1-own-checks`, `rev1_1-views-check`, `rev1_1-pin-access`). Frozen
+figures against release 1.0's routed database: 1,061 cells added (521 copied
+and sized, 540 spare and tie cells), 105 removed (the swept gates, each
+listed), none moved or resized, 1,136 nets rerouted. Release 1.0's own checks
+with this commit's scripts pass on R10's layout. CI on 49a2fce: 7 passed, 0
+failed, 17 min 37 s, beside R11.
 
 ## Closed
 
-* Specification, reference model, RTL of every unit at full size, and the
-  self-checking bench of twelve runs, which passes on the RTL. The stalls run
-  shows a forced write colliding with a read on each of the eight banks,
-  each costing exactly one stall cycle (design review K1).
-* The flow from RTL to GDS with stages that redo on content changes, and the
-  hand-off views (`make views`, checked by `make views-check`), with timing
-  models at SS, TT and FF and the scan chains as DEF and STIL.
-* Sign-off: `SIGNOFF PASS bme` on R9 (and R8, the same layout) with no
-  pending row, and the own checks on the same layout.
-* Setup and hold at every corner and mode (R9: +11.0 ps setup at SS, +1.8 ps
-  hold at FF), after ECO rounds on the routed database that repair setup in
-  the functional mode and estimate the nets that they change from measured
-  routed-to-estimated wire ratios.
-* Slew and capacitance: no pin over at any corner (R6 had 12 slew pins).
-* The ECO route: markers that the router reports are checked again on the
-  database as written, in a process of its own (flow/eco_drc.tcl, shown to
-  find a stub drawn into a marker by flow/probes/drc_marker.tcl); R7's
-  marker at bank 2's edge does not stand there, and sign-off's routing and
-  drc checks pass on R8 and R9. In R9 the router's second report named a
-  shape of its first attempt's wires: the net's second route has no M3
-  shape within 3.6 um of the marker (R9 record).
-* Skew across all flops at SS and FF (76.3 and 58.0 ps), memory clock leads
-  of 51.2 ps or more at FF, port skew and clock slew.
-* `make signoff` from an empty build folder in one invocation: R9, 3 h 30 min
-  at 8 threads, reproduces R8's finished database byte for byte; placement
-  and routing repeat byte for byte between runs at the same thread count
-  (R5 to R9).
-* The rtl check: every flop keeps its RTL name.
-* Detailed routing to zero violations, and global route without overflow
-  with setup met at SS before extraction.
-* The power grid (1.72% at sign-off).
-* Surviving mutants: each has a test that kills it or a proof of port
-  equivalence by k-induction (`make formal`, failing on bad copies with
-  `make formal-bad`); `setup_pending` never cleared is proved with the
-  datapath registers tracked (doc/verification.rst).
-* The views' hold reading: their timing sessions drop the driving cells, so
-  an input switches with no slew there, and hold on a fill input reads
-  -8.0 ps at SS on R5 against sign-off's +12.5 ps on the same path
-  (doc/handoff.rst).
-* The own checks, each seen to fail on a broken input.
-* CI (`bash .ci/run`) on a clean clone of the release commit 2c7b5ec with an
-  empty HOME and CI=true: 6 passed, 0 failed, 850 s. The commits after it
-  change only this README.
+* Release 1.0, signed off on R9 and rebuilt on R10 with the same figures:
+  specification, model, RTL of every unit at full size, the self-checking
+  bench of twelve runs, the flow from RTL to GDS with stages that redo on
+  content changes, the ECO rounds on the routed database, the hand-off views,
+  and the own checks (each seen to fail on a broken input). The details stand
+  in the R9 record and in the documents.
+* Revision 1.1's field: specified (doc/interface.rst, doc/plan.rst), in the
+  model and its tests, checked by 1.1's bench in every result of every run
+  (`make rev1_1-bench-bad` shows the bench stopping on release 1.0's RTL, and
+  `make rev1_1-sad-bad` on a copy with sad bit 14 held at zero), with
+  coverage of 100% and mutants of 90% over all modules (ci-rev1_1).
+* Release 1.0's CI and sign-off pass from the same checkout (its rtl/, tb/,
+  model/ and tests/cases/ are unchanged); CI runs both benches.
+* The ECO as a scripted stage (`make rev1_1-eco`): cones copied and swept,
+  copied cells sized before routing with 1.0's cells held, spare cells
+  placed, changed nets routed to zero violations in one attempt, fill,
+  finish and views (R11).
+* Spare cells: 36 groups, 468 cells and 72 ties, 60.89 um2, every logic cell
+  within 26.3 um of a group (R11); picture in runs/bme_rev1_1_spares.png.
+* The abstract: 1.1's LEF equals 1.0's byte for byte, and the pin-access trial
+  (`make pin-access`) reaches all 572 signal pins from both edges with no
+  router violation on it (R11) and on 1.0's (R10).
+* The own checks leave spare cells out by rule and print the count (72 spare
+  flops on 1.1), and still fail on their bad inputs, including a flop tied
+  like a spare but not named as one; the chain check now fails on a plain
+  flop outside the reset synchronizer.
 
 ## Open
 
-* Sign-off checks some items only in part, by its own notes (R9 record,
-  section Sign-off's notes): rtl compares with `scan_en` at 0, without the
-  scan outputs, and settles 40 of 28,797 compare points (result data bits)
-  on 20,000 random cycles rather than by proof; drc runs its deck on 98 of
-  the die's 486 windows; asap7 has no LVS deck, so metal is traced to cell
-  pins; timing, power and drop through the SRAMs are estimates from their
-  typical-only views and stated figures.
-* Global placement still reverts to its least congested snapshot (run G2:
-  three trials, none reaches the target).
-* The first ECO route meets the same marker at bank 2's edge in every run
-  (R7 to R9): a VIA23 13 nm under the bank's M3 obstruction on
-  `window_banks/read_data[1373]`, which a second attempt mends (52 min for
-  the two in R9). Why the router puts it there, and where it keeps the first
-  attempt's shape for its second report, is not known (its source was not
-  read).
-* Small pieces of code are repeated (the duplicates tool): the net walks of
-  flow/checks/clock_gating.tcl, flow/checks/macro_lead.tcl and
-  flow/cts_post.tcl, the netlist writing of flow/views/netlist.tcl and
-  tests/scan/write_netlist.tcl, the chain wiring of flow/scan_stitch.tcl and
-  flow/scan_restitch.tcl, the report count of flow/eco_drc.tcl and
-  flow/eco_route.tcl, and the driver and reader maps of
-  tests/formal/gates.py and tests/formal/share.py. The tool's largest pairs
-  over the whole tree are in the RTL: the block bookkeeping of
-  rtl/bme_ctu_loader.sv and rtl/bme_ref_loader.sv (14 runs, the longest 26
-  lines) and the two SRAM wrappers rtl/bme_sram_256x128.sv and
-  rtl/bme_sram_64x256.sv, with the bench's two SRAM models in tb/sram/. They
-  stand in release 1.0, whose RTL is the signed-off one.
+* The release check for both releases in one invocation from an empty build
+  folder has not been run. R10 (release 1.0, one invocation from empty,
+  4 h 13 min) and R11 (revision 1.1, on a copy of R10's build folder) ran
+  apart; together their stages take about 5 h 40 min at 8 threads (R10 4 h 13 min, and R11's stages about
+  1 h 25 min) on this
+  machine, which was shared with other runs during R10.
+* Control mutants of 1.1 read 95% (19 of 20) in sign-off, against 100% in
+  release 1.0: the command's own proof of mutant 95 (`reset` inverted in
+  the enable of the clear of block 7's pair count) ran out of time on 1.1's
+  RTL, where it finished in 4.4 s on 1.0's. The project's proof
+  (`make formal`, formal-block_release) shows it equivalent at the ports on
+  both RTLs (doc/verification.rst).
+* The ECO runs one round. Release 1.0's repair rounds stop with the cells of
+  1.0 held (RSZ-3006 in R11's first attempt), so a miss that shows only after
+  the route has no repair round; the copied cones are sized before routing
+  instead.
+* The review's fault E1 did not occur: the flops of bits 58:44 exist in
+  release 1.0 as scan flops, so no flop was copied and the chains kept their
+  lengths. The ECO has no scan swap and splice step; cones.py stops with an
+  error on a cone that would copy a flop.
+* The pin-access trial used OpenROAD's router alone, with ports in front of
+  the pins; a router that takes an obstruction over a pin as a short would
+  flag every pin (doc/handoff.rst, Known limits).
+* From release 1.0, unchanged: sign-off checks some items only in part, by
+  its notes (rtl with `scan_en` at 0 and without the scan outputs, 40 of
+  28,797 compare points on random cycles; drc on 98 of 486 windows; no LVS
+  deck; SRAM timing and power from typical-only views); global placement
+  reverts to its least congested snapshot (G2); the first ECO route of 1.0
+  meets the marker at bank 2's edge in every run (R7 to R10), mended by a
+  second attempt; small pieces of code are repeated (the duplicates tool:
+  net walks in flow/checks and flow/cts_post.tcl, netlist writing, chain
+  wiring, the ECO's report count, tests/formal's maps, the two RTL loaders'
+  block bookkeeping and the SRAM wrappers).
 
 ## Tools
 
@@ -158,10 +187,14 @@ Icarus Verilog, KLayout, SymbiYosys with yices, and Python 3 with pytest.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff --only lock,design,bench,coverage,mutants`, the four-state Icarus run and its fault, the flow to placement (without its timing- and routability-driven modes), `signoff --early` on the placed database and the floorplan check with its fault |
+| `make ci` | the test command: model tests, `signoff --only lock,design,bench,coverage,mutants` on both releases, the four-state Icarus run and its fault, the flow to placement (without its timing- and routability-driven modes), `signoff --early` on the placed database and the floorplan check with its fault |
 | `make bench` | every bench run on the RTL, outside sign-off |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | flow stages under build/flow, redone when their inputs' content changes; `route` is the detailed route, `eco` the rounds of extraction, repair, reroute and check on the routed database (flow/eco*.tcl, `ECO_ROUNDS`), then the filler cells |
-| `make signoff` | the flow to GDS, the views, `signoff run signoff/bme.toml`, then the own checks: `xcheck`, `scan-sim`, `own-checks`, `views-check` |
+| `make signoff` | both releases: the flow to GDS and the views of 1.0, revision 1.1's ECO, finish and views, `signoff run signoff/bme.toml` and `signoff run signoff/bme_rev1_1.toml`, then the own checks of 1.0 (`xcheck`, `scan-sim`, `own-checks`, `views-check`) and of 1.1 (`rev1_1-xcheck`, `rev1_1-scan-sim`, `rev1_1-own-checks`, `rev1_1-views-check`, `rev1_1-pin-access`) |
+| `make rev1_1-src`, `rev1_1-synth`, `rev1_1-eco`, `rev1_1-finish`, `rev1_1-views` | revision 1.1: the patched copy, its synthesis, the ECO on release 1.0's routed database, the GDS and the views, under build/rev1_1 |
+| `make rev1_1-bench`, `rev1_1-model`, `rev1_1-cases`, `rev1_1-formal` | revision 1.1's bench, model tests, cases (written into tests/cases/rev1_1/) and proofs; `ci-rev1_1` is its part of CI |
+| `make pin-access` | the pin-access trial of the abstract (`PIN_ACCESS_LEF`; `pin-access-bad` must fail) |
+| `make rev1_1-images` | pictures of 1.1's layout: signal routing over the cells, and the spare groups |
 | `make power` | power of the finished layout by class and unit, on the workload, idle and a long stall, at SS, TT and FF (doc/power.rst); `make power-guard` measures the lane operand hold |
 | `make formal` | port-equivalence proofs of the surviving mutants (`make formal-bad` must fail) |
 | `make views` | the hand-off views under build/views (doc/handoff.rst) |

@@ -24,6 +24,8 @@ the SRAMs' typical-only view, in ps. Area is standard cells plus macros.
 | R7 | RTL 0449640, flow of 6157116 (ECO setup in the func mode, slew repair on 1.5x R and 2x C wire estimates, up to three rounds), then 07ee7cc and 22c3cc3 (route retry on marked nets); `NUM_CORES` = 8, `make signoff` from an empty build folder in three invocations | ECO round 1: its route ended with one M3 spacing marker at bank 2's bottom edge in each attempt, and the stage stopped; no finished layout, no sign-off | -1.1 after ECO round 1, flow's extraction, func mode | -1.1 ps, 1 endpoint | +1.0 at FF (flow) | 0 at global route | 0 after the detailed route (as R6); 1 after ECO round 1 | not finished | R7_eco_func_mode_wire_rc.rst |
 | R8 | RTL 0449640, R7's build through the detailed route; ECO of 8f2a212 (markers checked on the written database), round 3 and filler of eb76d8c by hand, finish to sign-off of 61a6f29; `NUM_CORES` = 8 | GDS and sign-off: SIGNOFF PASS (28 passed, signoff/pending empty); own checks pass | +11.0 at sign-off, SS | 0 | +12.8 at SS, +1.8 at FF (func) | 0 at global route | 0 router violations after the detailed route and after each ECO round (round 1's router report kept one marker that the written database does not hold); sign-off routing, drc, lvs clean | 23,959 (10,106 cells, 13,853 macros) | R8_eco_route_check_signoff_pass.rst |
 | R9 | RTL 0449640, flow of 6e62047; `NUM_CORES` = 8, `make signoff` in one invocation from an empty build folder in a fresh clone | GDS and sign-off: SIGNOFF PASS (28 passed, signoff/pending empty); own checks pass; finished database byte-identical to R8's | +11.0 at sign-off, SS | 0 | +12.8 at SS, +1.8 at FF (func) | 0 at global route | 0 router violations after the detailed route and after each ECO round (round 1's second router report names a shape of the first attempt's wires); sign-off routing, drc, lvs clean | 23,959 (10,106 cells, 13,853 macros) | R9_release_from_empty.rst |
+| R10 | 1fdb5ad (release 1.0's RTL, flow and sign-off of 6e62047); `NUM_CORES` = 8, `make signoff` in one invocation from an empty build folder in a fresh clone, on a replaced machine | GDS and sign-off: SIGNOFF PASS (28 passed); own checks pass; every sign-off figure equal to R9's | +11.0 at sign-off, SS | 0 | +12.8 at SS, +1.8 at FF (func) | 0 at global route | 0 router violations after the detailed route and after each ECO round; sign-off routing, drc, lvs clean | 23,959 (10,106 cells, 13,853 macros) | R10_release_rebuilt.rst |
+| R11 | revision 1.1: RTL patch and ECO of 49a2fce on a copy of R10's build folder (release 1.0's stages up to date); `NUM_CORES` = 8; three attempts (R11 record) | ECO round 1 to GDS, views and sign-off of 1.1: SIGNOFF PASS bme_rev1_1 (29 passed); own checks of 1.1 pass | +11.0 at sign-off, SS (first attempt -39.1 on the new paths after routing) | 0 | +13.2 at SS, +1.3 at FF (func) | not rerun (ECO) | 0 router violations after the ECO route; sign-off routing, drc, lvs clean | 24,061 (10,208 cells, 13,853 macros) | R11_revision_1_1_eco.rst |
 
 Pictures: bme_placed.png is the placement of R5, written by `make flow-image`;
 the placed databases of R6 to R8 are byte-identical to R5's, so it is also
@@ -32,3 +34,8 @@ theirs. bme_grt_congestion.png is R6's global route congestion, written by
 is R8's finished layout (R9's is the same database), from the flow's final report
 (reports/.../final_all.webp.png under build/flow). Each is reduced to 1,100
 pixels and 64 colours with `convert -resize 1100x -colors 64`.
+bme_rev1_1_routed_window.png shows signal routing (M1 to M7, supply left out)
+over the cells in a 12 x 8 um window over the copied cones beside bme_select,
+and bme_rev1_1_spares.png the spare groups (red) with their 30 um reach over
+the dimmed layout, both of R11's finished layout, written by `make
+rev1_1-images` and reduced the same way.
