@@ -95,7 +95,7 @@ checks, then revision 1.1's ECO, views, sign-off and own checks
 (`rev1_1-xcheck`, `rev1_1-scan-sim`, `rev1_1-own-checks`,
 `rev1_1-views-check`, `rev1_1-pin-access`).
 
-Revision 1.1 is release 1.1, the commit that adds this note: its RTL patch, ECO
+Revision 1.1 is release 1.1, commit 8987620: its RTL patch, ECO
 scripts and sign-off configuration are those of 49a2fce, where run R11 ran,
 and the later commits add records, documents, pictures, the window of
 `make rev1_1-images` and the figures that `--record` wrote to
@@ -108,8 +108,12 @@ passed on 1.1's layout (`rev1_1-xcheck`, `rev1_1-scan-sim`,
 figures against release 1.0's routed database: 1,061 cells added (521 copied
 and sized, 540 spare and tie cells), 105 removed (the swept gates, each
 listed), none moved or resized, 1,136 nets rerouted. Release 1.0's own checks
-with this commit's scripts pass on R10's layout. CI on 49a2fce: 7 passed, 0
-failed, 17 min 37 s, beside R11.
+with this commit's scripts pass on R10's layout. Release 1.1 is commit
+8987620; CI (`bash .ci/run` on a clean clone with an empty HOME and CI=true)
+passed on it with 7 passed, 0 failed, in 19 min 1 s on an otherwise idle
+machine, close to the 20-minute aim (ci-rev1_1 and the longer proofs add
+about 4 and 2 minutes to the functional checks). The commits after it
+change only this README.
 
 ## Closed
 
