@@ -64,6 +64,7 @@ include flow/checks/checks.mk
 include tests/scan/scan.mk
 include tests/formal/formal.mk
 include eco/rev1_1/rev1_1.mk
+include eco/rev1_2/rev1_2.mk
 
 # ci: the checks that every landing runs, one line each, then a count. The
 # functional checks run beside the flow, which takes most of the time.

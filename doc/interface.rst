@@ -140,22 +140,31 @@ A limit above 8 acts as 8. Bits that no table names are ignored in every word.
 Result word
 -----------
 
-==========  =====  ========================================================
-field       bits   meaning
-==========  =====  ========================================================
-tag         7:0    the job's tag
-l0_x        12:8   refined L0 offset from the start vector, horizontal
-l0_y        17:13  refined L0 offset, vertical
-l1_x        22:18  refined L1 offset, horizontal
-l1_y        27:23  refined L1 offset, vertical
-cost        43:28  cost of the last iteration's winner
-sad         58:44  decimated SAD of the same candidate, unsigned
-(zero)      63:59
-==========  =====  ========================================================
+===========  =====  =======================================================
+field        bits   meaning
+===========  =====  =======================================================
+tag          7:0    the job's tag
+l0_x         12:8   refined L0 offset from the start vector, horizontal
+l0_y         17:13  refined L0 offset, vertical
+l1_x         22:18  refined L1 offset, horizontal
+l1_y         27:23  refined L1 offset, vertical
+cost         43:28  cost of the last iteration's winner
+sad          58:44  decimated SAD of the same candidate, unsigned
+last_winner  62:59  index of that candidate (0 to 8), L0's last step
+(zero)       63
+===========  =====  =======================================================
 
 Offsets are 5-bit two's complement, from -8 to +8. The search, its cost and
 ``sad`` are defined in the plan. Release 1.0 drives bits 58:44 zero, and the
 field is present from revision 1.1 on.
+
+``last_winner`` is present from revision 1.2 on, and releases 1.0 and 1.1
+drive bits 62:59 zero. The last iteration always tests L0, so the field is the
+candidate index ``k`` whose offset ``n(k)`` (plan, Search) L0 took last, and 0
+means that L0 kept its vector in that iteration. It tells nothing about L1,
+whose last test comes one iteration earlier, and it is not a convergence flag:
+a result with ``last_winner`` 0 can follow a search in which L1 moved in each
+of its tests. Bit 63 is zero in every revision.
 
 Jobs, slots and blocks
 ----------------------

@@ -61,7 +61,11 @@ replaces the tested list's vector, which is then held in the next iteration.
 After iteration 5 the result word carries both vectors and the winner's cost.
 From revision 1.1 it also carries that winner's ``sad(k)`` as an unsigned
 15-bit field (``sad``, bits 58:44), so the cost less ``sad`` is the winner's
-rate term ``(lambda * bits(k)) >> 4``.
+rate term ``(lambda * bits(k)) >> 4``. From revision 1.2 it also carries that
+winner's index ``k``, by the rule above, as an unsigned 4-bit field
+(``last_winner``, bits 62:59, 0 to 8). Iteration 5 tests L0, so L0's final
+offset is its offset after iteration 3 plus ``n(last_winner)``, and L1's final
+offset is the one it reached in iteration 4. Bit 63 is zero.
 
 Widths
 ~~~~~~

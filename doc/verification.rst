@@ -451,3 +451,108 @@ other eleven runs, and ``make rev1_1-sad-bad`` stops ``config`` at the first
 added job::
 
   BENCH FAIL: result 35 of segment 1 differs in sad: expected tag 35 l0 (0,0) l1 (0,0) cost 53115 sad 32640 bits 63:59 00000, got tag 35 l0 (0,0) l1 (0,0) cost 53115 sad 16256 bits 63:59 00000
+
+Revision 1.2
+------------
+
+Revision 1.2 adds ``last_winner`` (bits 62:59) to the result word. Its model,
+cases and testbench are patches in eco/rev1_2/ (model.patch and bench.patch)
+on top of revision 1.1's, and ``make rev1_2-src`` applies both revisions'
+patches to a copy of rtl/, tb/ and model/ in build/rev1_2/src/. The model,
+cases and testbenches of release 1.0 and revision 1.1 are left as they are and
+still pass on their own RTL.
+
+The patched model puts the winner of iteration 5 into bits 62:59. Its tests
+place each index from 0 to 8 at those bits and keep bit 63 zero with every
+other field at its maximum. On textured and ramp content, over three lambdas,
+three predictor sets and two pairs of limits, they require the field to equal
+the winner of iteration 5, L0's final offset to be its offset before that
+iteration plus ``n(last_winner)``, and L1's final offset to be the one it held
+there. The case in which L1 alone moves has its own test. On a ramp of
+columns less rows, with lambda 4095 and predictors (0, 0) for L0 and (-3, 3)
+for L1, L1 steps by (-1, +1) in iterations 0, 2 and 4 and ends at (-3, 3) with
+a SAD of 0. A step of L0 would save 512 of SAD and add 1,024 to the rate
+term, so L0 keeps the centre in iterations 1, 3 and 5 and ``last_winner`` is
+0. A further test runs every case builder through the model and requires each
+index to win iteration 5 somewhere, and the L1 case to be present.
+
+The patched generator writes revision 1.2's cases into tests/cases/rev1_2/
+with the runs and seeds of revision 1.1. The two sets differ in bits 62:59 of
+the expected results and in one job that the generator adds at the end of the
+second segment of ``config``, the L1 case above (tag 39). Its ramp is added at
+the end of the pools, so every other case is unchanged. The generator prints
+how often each index wins iteration 5 and stops if one never does. ``make
+rev1_2-cases`` gave these counts:
+
+==========  ===  ==  ==  ===  ==  ==  ===  ==  ==
+run         0    1   2   3    4   5   6    7   8
+==========  ===  ==  ==  ===  ==  ==  ===  ==  ==
+workload    32   6   0   5    0   7   10   4   0
+stalls      39   10  1   26   2   9   10   3   5
+single      5    1   0   1    0   1   1    0   0
+reuse       3    2   0   1    0   1   1    3   1
+fillwait    3    1   0   1    0   1   1    0   0
+config      35   1   0   5    2   2   3    2   1
+commands    2    2   0   2    0   0   1    0   0
+reset       33   9   1   9    1   4   8    1   3
+resetsweep  308  29  9   17   5   37  25   21  1
+resready    138  4   0   98   1   5   42   36  0
+random      34   1   8   1    3   2   2    5   0
+all         632  66  19  166  14  69  104  75  11
+==========  ===  ==  ==  ===  ==  ==  ===  ==  ==
+
+The revision 1.2 testbench reads tests/cases/rev1_2/ and has the twelve runs
+above. It compares every result word with the model's in full, and a mismatch
+names each field that differs (tag, l0, l1, cost, sad, last_winner, bit 63).
+Bit 63 is also required to be zero in every result on its own.
+
+=============================  =================================================
+command                        does
+=============================  =================================================
+``make rev1_2-model``          the patched model's tests
+``make rev1_2-cases``          writes tests/cases/rev1_2/ again from the patched
+                               model
+``make rev1_2-bench``          the twelve runs on the patched RTL, outside
+                               sign-off, in build/rev1_2/bench
+``make rev1_2-bench-bad``      the revision 1.2 testbench on revision 1.1's RTL,
+                               which passes only if ``workload`` stops at its
+                               first result on ``last_winner``
+``make rev1_2-winner-bad``     ``reuse`` on a copy of the patched RTL whose
+                               result bit 62 is held at 0
+                               (tests/cases/rev1_2_last_winner_bit3_bad.patch),
+                               which passes only if the run stops on
+                               ``last_winner`` at its first result won by index 8
+``make rev1_2-formal``         ``make formal`` and ``make formal-bad`` on the
+                               patched RTL, in build/rev1_2/formal
+``make ci-rev1_2``             the patched model's tests, then ``signoff run
+                               signoff/bme_rev1_2.toml --only
+                               lock,design,bench,coverage,mutants``
+=============================  =================================================
+
+On the patches of this revision over release 1.1, ``make ci-rev1_2
+NUM_CORES=4`` passed in 3 min 33 s beside a layout run on four threads (out
+folder build/signoff/ci_rev1_2), with the 21 model tests passing. All twelve runs pass on the patched RTL, and the
+workload gives ``search_cycles`` 109 and ``block_cycles`` 215, as in release
+1.0. Coverage reached 735 of 735 lines and 285 of 285 branches. The command
+caught 27 of 30 mutants over all modules (90 %, one more proved equivalent and
+one set aside) and 19 of 20 in control logic (95 %). The draw and its verdicts
+are those of revision 1.1, because the patch changes one line of bme.sv that
+the draw does not touch. The survivors are mutants 0, 11, 12 and 95 again, and
+``make rev1_2-formal`` passed their four proofs on the patched RTL and saw the
+three bad inputs fail, in 11 min 28 s beside a layout run on four threads. No
+invariant was added.
+
+On revision 1.1's RTL, ``make rev1_2-bench-bad`` stops ``workload`` at its
+first result::
+
+  BENCH FAIL: result 0 of segment 0 differs in last_winner: expected tag 0 l0 (3,-3) l1 (-3,3) cost 929 sad 929 last_winner 3 bit 63 0, got tag 0 l0 (3,-3) l1 (-3,3) cost 929 sad 929 last_winner 0 bit 63 0
+
+Index 8 wins iteration 5 in 11 results only, none of them in ``workload``, so
+``make rev1_2-winner-bad`` runs ``reuse``, whose sixth result is the first
+that the held bit changes::
+
+  BENCH FAIL: result 5 of segment 0 differs in last_winner: expected tag 5 l0 (3,3) l1 (3,3) cost 3483 sad 3483 last_winner 8 bit 63 0, got tag 5 l0 (3,3) l1 (3,3) cost 3483 sad 3483 last_winner 0 bit 63 0
+
+A copy of the patched RTL that sets bit 63 stopped ``workload`` at its first
+result with ``bit 63 is 1, not zero``. That copy was built by hand and is not
+a make target.
