@@ -10,7 +10,7 @@ SIM_MODELS := tb/sram/fakeram7_64x256.sv tb/sram/fakeram_256x128.sv tb/cells/ICG
 
 .PHONY: all bench model cases signoff views ci ci-model ci-signoff ci-xcheck ci-formal ci-flow ci-early xcheck xcheck-bad
 
-all: views rev1_1-views
+all: views rev1_1-views rev1_2-views
 
 # model and cases
 model:
@@ -35,26 +35,52 @@ bench: $(BUILD)/bench/Vbme_tb
 		[ "$$last" = "BENCH PASS" ] || fail=1; \
 	done; exit $$fail
 
-# sign-off of both releases: each configuration's verdict on its finished
-# layout, then the project's own checks on it, each on one line; a miss of any
-# fails the target
+# Sign-off of the three releases from one invocation. Work that does not
+# depend on the running stage goes beside it: the revisions' syntheses beside
+# release 1.0's flow, each release's sign-off beside the next ECO, never two
+# routes at once. Each configuration's verdict and each own check is one line;
+# a miss of any fails the target.
 OWN_CHECKS := xcheck scan-sim own-checks views-check
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS ?=
+# sign-off beside a route keeps to what the route leaves of the 15 cores
+SIGNOFF_JOBS ?= 6
+SIGNOFF_LOG := $(BUILD)/own/signoff
 
-signoff: finish views rev1_1-finish rev1_1-views
-	@mkdir -p $(BUILD)/own $(REV11)/own
-	signoff run signoff/bme.toml -j $(NUM_CORES) $(SIGNOFF_ARGS); verdict=$$?; \
-	signoff run signoff/bme_rev1_1.toml -j $(NUM_CORES) $(SIGNOFF_ARGS); verdict_rev1_1=$$?; \
-	failed=0; for check in $(OWN_CHECKS); do \
-		if $(MAKE) --no-print-directory $$check >$(BUILD)/own/$$check.log 2>&1; then echo "PASS $$check"; \
-		else echo "FAIL $$check (see $(BUILD)/own/$$check.log)"; failed=$$((failed + 1)); fi; \
+define signoff_release
+	( signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) >$(SIGNOFF_LOG)/$(2).log 2>&1; echo $$? >$(SIGNOFF_LOG)/$(2).status )
+endef
+
+define own_checks
+	for check in $(1); do \
+		if $(MAKE) --no-print-directory $$check >$(SIGNOFF_LOG)/$$check.log 2>&1; then echo "PASS $$check"; \
+		else echo "FAIL $$check (see $(SIGNOFF_LOG)/$$check.log)"; fi; \
+	done >$(SIGNOFF_LOG)/own_$(2).txt
+endef
+
+signoff:
+	@rm -rf $(SIGNOFF_LOG) && mkdir -p $(SIGNOFF_LOG)
+	@date -u +'%F %T start' | tee $(SIGNOFF_LOG)/times.txt
+	$(MAKE) --no-print-directory rev1_1-synth rev1_2-synth >$(SIGNOFF_LOG)/synth_revisions.log 2>&1 & \
+	$(MAKE) --no-print-directory finish views; status=$$?; wait $$! || status=1; [ $$status = 0 ]
+	@date -u +'%F %T release 1.0 finished' | tee -a $(SIGNOFF_LOG)/times.txt
+	$(call signoff_release,signoff/bme.toml,bme) & \
+	$(MAKE) --no-print-directory rev1_1-finish rev1_1-views; status=$$?; wait; [ $$status = 0 ]
+	@date -u +'%F %T revision 1.1 finished, release 1.0 signed' | tee -a $(SIGNOFF_LOG)/times.txt
+	$(call signoff_release,signoff/bme_rev1_1.toml,bme_rev1_1) & \
+	$(MAKE) --no-print-directory rev1_2-finish rev1_2-views; status=$$?; wait; [ $$status = 0 ]
+	@date -u +'%F %T revision 1.2 finished, revision 1.1 signed' | tee -a $(SIGNOFF_LOG)/times.txt
+	$(call signoff_release,signoff/bme_rev1_2.toml,bme_rev1_2) & \
+	$(call own_checks,$(OWN_CHECKS),rev1_0); $(call own_checks,$(REV11_OWN_CHECKS),rev1_1); wait
+	$(call own_checks,$(REV12_OWN_CHECKS),rev1_2)
+	@date -u +'%F %T own checks done' | tee -a $(SIGNOFF_LOG)/times.txt
+	@failed=0; for config in bme bme_rev1_1 bme_rev1_2; do \
+		grep -h '^SIGNOFF' $(SIGNOFF_LOG)/$$config.log || echo "no verdict for $$config"; \
+		[ "$$(cat $(SIGNOFF_LOG)/$$config.status)" = 0 ] || failed=$$((failed + 1)); \
 	done; \
-	for check in $(REV11_OWN_CHECKS); do \
-		if $(MAKE) --no-print-directory $$check >$(REV11)/own/$$check.log 2>&1; then echo "PASS $$check"; \
-		else echo "FAIL $$check (see $(REV11)/own/$$check.log)"; failed=$$((failed + 1)); fi; \
-	done; \
-	echo "own checks: $$failed failed"; [ $$verdict = 0 ] && [ $$verdict_rev1_1 = 0 ] && [ $$failed = 0 ]
+	cat $(SIGNOFF_LOG)/own_rev1_0.txt $(SIGNOFF_LOG)/own_rev1_1.txt $(SIGNOFF_LOG)/own_rev1_2.txt; \
+	misses=$$(cat $(SIGNOFF_LOG)/own_*.txt | grep -c '^FAIL'); \
+	echo "sign-off: $$failed configurations failed, own checks: $$misses failed"; [ $$failed = 0 ] && [ $$misses = 0 ]
 
 include flow/flow.mk
 include flow/views/views.mk
@@ -67,8 +93,9 @@ include eco/rev1_1/rev1_1.mk
 include eco/rev1_2/rev1_2.mk
 
 # ci: the checks that every landing runs, one line each, then a count. The
-# functional checks run beside the flow, which takes most of the time.
-CI_CHECKS := ci-model ci-signoff ci-rev1_1 ci-xcheck ci-formal
+# functional checks run in two lanes beside the flow, which takes the longest.
+CI_LANES := "ci-model ci-signoff ci-rev1_1 ci-rev1_2" "ci-formal ci-xcheck"
+CI_CHECKS := ci-model ci-signoff ci-rev1_1 ci-rev1_2 ci-formal ci-xcheck
 CI_FLOW := ci-flow ci-early
 # CI places without the timing- and routability-driven modes (2 instead of 10
 # minutes); what it checks on the placed database (constraints, floorplan,
@@ -77,10 +104,12 @@ CI_FLOW_EXTRA := GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 
 ci:
 	@mkdir -p $(BUILD)/ci
-	@for step in $(CI_CHECKS); do \
-		if $(MAKE) --no-print-directory $$step NUM_CORES=4 >$(BUILD)/ci/$$step.log 2>&1; then echo pass >$(BUILD)/ci/$$step.result; \
-		else echo fail >$(BUILD)/ci/$$step.result; fi; \
-	done & \
+	@for lane in $(CI_LANES); do \
+		for step in $$lane; do \
+			if $(MAKE) --no-print-directory $$step NUM_CORES=4 >$(BUILD)/ci/$$step.log 2>&1; then echo pass >$(BUILD)/ci/$$step.result; \
+			else echo fail >$(BUILD)/ci/$$step.result; fi; \
+		done & \
+	done; \
 	for step in $(CI_FLOW); do \
 		if $(MAKE) --no-print-directory $$step FLOW_EXTRA='$(CI_FLOW_EXTRA)' >$(BUILD)/ci/$$step.log 2>&1; then echo pass >$(BUILD)/ci/$$step.result; \
 		else echo fail >$(BUILD)/ci/$$step.result; fi; \

@@ -304,3 +304,78 @@ at edge 13 at the earliest, after the result port has taken the word at edge
      - ``make own-checks-bad`` (a flop tied like a spare but not named as
        one fails skew), ``make scan-sim-bad``; run R11: ``make rev1_1-own-checks`` and
        ``make rev1_1-scan-sim`` with the spare count printed
+
+Review of revision 1.2
+----------------------
+
+Revision 1.2 (``last_winner`` in the result word, a metal-only fix on release
+1.1's spare cells) was reviewed against the requirements, the plan's section
+on the revision and the released design, at first as a one-bit "moved" flag.
+Stalls, back-pressure, a full result port, back-to-back jobs and reset were
+worked through: ``winner`` holds until the word is taken in each. The faults
+found are in the field's meaning, the base of the fix, its timing and CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - L1 wins a neighbour in each of its tests (iterations 0, 2 and 4) and
+       ends at (-3, 3), while L0 wins the centre in iterations 1, 3 and 5. A
+       "moved" flag from the last winner reads 0 although the pair moved in
+       every test of L1. A correct flag needs a stored bit, which a
+       metal-only fix can take only from a spare flop without scan.
+     - serious
+     - The field is ``last_winner``, bits 62:59, the winning index of
+       iteration 5 (L0's last step). The interface and the plan say that it
+       tells nothing about L1 and is not a convergence flag. It needs no
+       register.
+     - model test of the L1 case; the case itself in ``config`` (tag 39,
+       ``last_winner`` 0) and results won by each index 1 to 8 in
+       iteration 5 (``make rev1_2-cases`` prints the counts and stops if one
+       is missing); ``make rev1_2-bench`` checks the field in every result
+       of every run, ``make rev1_2-bench-bad`` and ``make rev1_2-winner-bad``
+       show it failing (run R12)
+   * - M2
+     - The release check rebuilds 1.0 and 1.1 from empty, and 1.2's frozen
+       start is that rebuild, so a tool or thread-count change that moves one
+       filler or swaps one threshold still passes the frozen check, yet 1.2's
+       metal masks would fit no 1.1 wafer.
+     - serious
+     - Digests of the released base layers (every instance's name, master,
+       origin and orientation, fillers and spares included) are committed
+       in eco/base/: release 1.1's from run R11's final database, release
+       1.0's from run R10's routed database before fill (R9's database, the
+       release run's, no longer exists; R10 gave R9's figures). Each ECO
+       stage waits for ``make base-check-rev1_0`` or ``make
+       base-check-rev1_1``, which stop the build unless the start matches.
+     - ``make base-check-rev1_0`` and ``make base-check-rev1_1`` (run R12);
+       ``make base-check-bad``: a copy of 1.1's final database with one
+       filler moved by one site fails the check
+   * - M3
+     - The winner registers drive the refinement loop and the ``sad``
+       select. A NOR2 input and a 15 to 26 um stub on ``select/winner[1]``
+       would add about 20 ps at SS, and a metal-only fix can neither resize
+       nor swap a register.
+     - serious
+     - The mapping takes each winner bit from an existing buffered copy:
+       the binding prefers a driver that is no register among the nets that
+       carry the signal, and takes the copy whose nearest pin is closest to
+       the spare. Slack of every path from ``select/winner[*]`` is read on
+       1.1's extraction before binding and on 1.2's after.
+     - run R12: build/rev1_2/flow/reports/asap7/bme/base/5_4_eco_paths_before.rpt
+       and 5_4_eco_paths_after.rpt; sign-off of 1.2 (setup at SS, TT and FF)
+   * - M4
+     - CI took 19 min 1 s on 1.1 with the functional checks in one lane;
+       a third release's checks of the same shape bring it to about 23
+       minutes.
+     - moderate
+     - The functional checks run in two lanes beside the flow: model tests
+       and the three releases' bench, coverage and mutants in one, the
+       proofs and the four-state run in the other.
+     - ``bash .ci/run`` on a clean clone (README, Status)

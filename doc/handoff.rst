@@ -246,6 +246,21 @@ netlists, the SPEF and the three timing models are new; the result outputs
 ``res_data[58:44]`` now come from registers that carry the field instead of
 zero, with the same clock and output buffers.
 
+Revision 1.2
+------------
+
+``make rev1_2-views`` writes revision 1.2's views into build/rev1_2/views/
+from its finished layout (build/rev1_2/flow/results/asap7/bme/base/6_final.odb)
+with the same scripts, and ``make rev1_2-views-check`` checks them. ``make
+rev1_2-views-same`` compares the LEF, bme_scan.def and bme_scan.stil of the
+three releases with ``cmp`` and fails on any difference (``make
+rev1_2-views-same-bad`` shows it failing on a copy of 1.2's LEF with one pin
+shifted by 2 nm). The fix moves no cell, pin or scan link, so the SoC keeps
+release 1.0's abstract and scan description. The GDS (metal and via layers
+only), both netlists, the SPEF and the three timing models are new; the
+result outputs ``res_data[62:59]`` now come from registers that carry
+``last_winner`` instead of zero, with the same clock and output buffers.
+
 Known limits
 ------------
 

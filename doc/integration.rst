@@ -280,6 +280,73 @@ the winner's registers through the rate-term multiplexer and the subtractor
 into the result registers meet setup after the ECO sized the copied cells
 (R11 record). The path of the worst hold at FF (1.3 ps) was not read.
 
+Revision 1.2
+------------
+
+Revision 1.2 adds ``last_winner`` in bits 62:59, the index of the candidate
+that won the search's last iteration (interface, Result word). That iteration
+tests L0, so the field is L0's last step. It tells nothing about L1 and is not
+a convergence flag. Bit 63 stays zero, and releases 1.0 and 1.1 drive bits
+62:59 zero, so a mode decision that reads the field must know which release
+it is connected to. Nothing else at the ports changes, and the search and
+block cycle counts stay 109 and 215.
+
+Revision 1.2 is a metal-only fix on release 1.1's final layout (run R12). No
+cell is added, removed, moved or resized, fillers and spares included, so
+only the metal and via masks change; sign-off's frozen check keeps the base
+layers, and ``make base-check-rev1_1`` holds the start to a digest of release
+1.1's released base (eco/base/rev1_1.sha256, from run R11's final database).
+The abstract (LEF) and the scan description are release 1.1's, and so 1.0's,
+byte for byte.
+
+The result port of release 1.1 already holds the gates that revision 1.2
+needs. Release 1.0 was synthesised with bits 62:59 of the incoming word at
+zero, and each of those zeros is a tie cell on one input of a gate that
+selects the incoming word: a NAND2x1 of the head entry's select and an
+OA211x2 of the tail entry's load, one pair for each bit. The fix moves those
+eight inputs from their tie cells to the nets that carry the winner bits (the
+buffered copies that already run to the result port), and the eight TIELOx1
+cells stay in place with open outputs. No spare cell is used, so all 36
+groups stay free for later fixes:
+
+=============================  =================================  ===========================
+gate (input)                   was on                             now on
+=============================  =================================  ===========================
+result_port/_0887_ (A)         result_port/_0887__20 (TIELOx1)    ``winner[0]``, head bit 59
+result_port/_0883_ (A)         result_port/_0883__19 (TIELOx1)    ``winner[1]``, head bit 60
+result_port/_0879_ (A)         result_port/_0879__18 (TIELOx1)    ``winner[2]``, head bit 61
+result_port/_0875_ (A)         result_port/_0875__17 (TIELOx1)    ``winner[3]``, head bit 62
+result_port/_1206_ (B)         result_port/_1206__39 (TIELOx1)    ``winner[0]``, tail bit 59
+result_port/_1203_ (B)         result_port/_1203__38 (TIELOx1)    ``winner[1]``, tail bit 60
+result_port/_1200_ (B)         result_port/_1200__37 (TIELOx1)    ``winner[2]``, tail bit 61
+result_port/_1197_ (B)         result_port/_1197__36 (TIELOx1)    ``winner[3]``, tail bit 62
+=============================  =================================  ===========================
+
+A fix on the spare cells alone was built and routed first (R12, attempt 1).
+The result registers sit at the block's right edge, and the nearest groups
+with a free AO22 and AOI22 lie 20 to 105 um away, so the enables from
+``res_ready`` ran through two spare gates there and back and missed setup by
+159.8 ps at SS. That binding stays in the ECO scripts (eco/rev1_2/cut.py and
+bind.tcl) for a change that no gate of the layout can take.
+
+Sign-off of revision 1.2 on run R12 (``SIGNOFF PASS bme_rev1_2``, 29
+checks) reads setup of +11.0, +159.2 and +207.1 ps at SS, TT and FF, hold of
++13.2, +13.6 and +1.6 ps, skew over all flops of 76.3 ps at SS and 58.0 ps at
+FF, memory clock leads of 51.2 to 74.9 ps, 1.72% of IR drop and 54.9 mW on
+the workload at TT. The new paths, from the winner registers to bits 62:59,
+have 486 ps or more at SS. The winner copies that now run on to the result
+port also feed the refinement loop's registers, whose paths from the winner
+lost up to 88 ps there and keep 221 ps or more (R12 record). The worst hold
+path at FF is release 1.1's, from ``scan_in[15]`` into the first flop of
+chain 15 in the functional mode, and the fix touches none of its nets.
+
+A later fix that needs a register has 72 spare flops (DFFHQNx1, two a group).
+A spare flop has no scan, no reset and no clock: its ``CLK`` must be joined to
+a leaf net of the clock tree near it, which loads that leaf, so skew and hold
+are to be checked again. It stays outside the 16 chains, so its logic is not
+tested by scan and the scan description keeps its chains; the chains cannot
+be lengthened by a metal-only change.
+
 Open items
 ----------
 

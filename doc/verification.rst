@@ -529,9 +529,11 @@ command                        does
                                lock,design,bench,coverage,mutants``
 =============================  =================================================
 
-On the patches of this revision over release 1.1, ``make ci-rev1_2
-NUM_CORES=4`` passed in 3 min 33 s beside a layout run on four threads (out
-folder build/signoff/ci_rev1_2), with the 21 model tests passing. All twelve runs pass on the patched RTL, and the
+In run R12, on the patches of this revision over release 1.1, ``make
+ci-rev1_2 NUM_CORES=4`` passed in 3 min 33 s beside a layout run on four
+threads (out folder build/signoff/ci_rev1_2), with the 21 model tests
+passing, and sign-off of revision 1.2's layout gave the same coverage and
+mutant figures. All twelve runs pass on the patched RTL, and the
 workload gives ``search_cycles`` 109 and ``block_cycles`` 215, as in release
 1.0. Coverage reached 735 of 735 lines and 285 of 285 branches. The command
 caught 27 of 30 mutants over all modules (90 %, one more proved equivalent and

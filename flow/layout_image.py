@@ -14,6 +14,9 @@ options.lefdef_config.produce_placement_blockages = True
 options.lefdef_config.produce_routing_blockages = True
 if style == "wires":
     options.lefdef_config.produce_special_routing = False
+# nets named in a file (one a line) are drawn over the rest
+if "nets" in globals():
+    options.lefdef_config.net_property_name = 1
 
 view = pya.LayoutView()
 view.load_layout(def_file, options, False)
@@ -50,14 +53,27 @@ if style == "wires":
         ("M7", 0x4bacc6, 1, None),
     ]
 
+if "nets" in globals():
+    wanted = {line.strip().replace("\\", "") for line in open(nets) if line.strip()}
+    marked = layout.layer(pya.LayerInfo(1005, 0, "NETS"))
+    for index in layout.layer_indexes():
+        if layout.get_info(index).name not in ("M2", "M3", "M4", "M5", "M6", "M7"):
+            continue
+        for shape in top.shapes(index).each():
+            name = shape.property(1)
+            if name is not None and str(name).replace("\\", "") in wanted:
+                top.shapes(marked).insert(shape)
+    styles.append(("NETS", 0x000000, 0, 0x000000))
+
 # Spare cells and the reach of each group, in um. Groups are a few um wide, so
 # each gets a frame that shows at full size.
 if style == "spares":
     groups = {}
     for line in open(marks):
         name, *box = line.split()
-        groups.setdefault(name, []).append([float(value) for value in box])
+        groups.setdefault(name, []).append([float(value) for value in box[:4]] + box[4:])
     cells = layout.layer(pya.LayerInfo(1001, 0, "SPARE_CELLS"))
+    used = layout.layer(pya.LayerInfo(1004, 0, "SPARE_USED"))
     frames = layout.layer(pya.LayerInfo(1002, 0, "SPARE_GROUPS"))
     reach = layout.layer(pya.LayerInfo(1003, 0, "SPARE_REACH"))
     radius = float(limit)
@@ -67,7 +83,7 @@ if style == "spares":
         x1 = max(box[2] for box in boxes)
         y1 = max(box[3] for box in boxes)
         for box in boxes:
-            top.shapes(cells).insert(pya.DBox(*box))
+            top.shapes(used if box[4:] == ["used"] else cells).insert(pya.DBox(*box[:4]))
         top.shapes(frames).insert(pya.DBox(x0 - 2, y0 - 2, x1 + 2, y1 + 2))
         cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
         points = [pya.DPoint(cx + radius * math.cos(step * math.pi / 90), cy + radius * math.sin(step * math.pi / 90))
@@ -83,6 +99,7 @@ if style == "spares":
         ("SPARE_REACH", 0x9dc3e6, 1, 0x9dc3e6),
         ("SPARE_GROUPS", 0xffffff, 1, 0xc00000),
         ("SPARE_CELLS", 0xe00000, 0, 0xe00000),
+        ("SPARE_USED", 0x00a000, 0, 0x006000),
     ]
 
 for name, colour, dither, frame in styles:
@@ -95,7 +112,7 @@ for name, colour, dither, frame in styles:
         node.fill_color = colour
         node.frame_color = colour if frame is None else frame
         node.dither_pattern = dither
-        node.width = 2 if name in ("SPARE_GROUPS", "SPARE_CELLS") else 1
+        node.width = 2 if name in ("SPARE_GROUPS", "SPARE_CELLS", "SPARE_USED", "NETS") else 1
         node.transparent = name == "SPARE_REACH"
         view.insert_layer(view.end_layers(), node)
 

@@ -3,7 +3,8 @@
 bme is the bi-prediction joint motion search engine of a mobile HEVC encoder
 SoC. It refines the integer-pel vector pair of one 16 x 16 luma block at a time
 in nine SAD lanes, six iterations per search, and returns the refined pair and
-its cost to mode decision, and from revision 1.1 the winner's SAD as well. It
+its cost to mode decision, from revision 1.1 the winner's SAD as well and
+from revision 1.2 the index of the last iteration's winner. It
 is one flat hard macro in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with eight fakeram7_64x256 window banks and one fakeram_256x128
 CTU memory.
 
@@ -23,35 +24,40 @@ digit, 4 h 13 min at 8 threads, peak 33.8 GB). Revision 1.1 adds the winner's
 SAD to the result word and spare cells, as an ECO on release 1.0's routed
 layout (section Revision 1.1). Run R11 built it on R10's build folder at
 49a2fce and signed it off: `SIGNOFF PASS bme_rev1_1: 29 passed`, with every
-own check passing on its layout. Figures below are from R9's
-sign-off (release 1.0; R10 reads the same) and R11's (revision 1.1) unless
-marked.
+own check passing on its layout. Revision 1.2 adds the last winner's index
+as a metal-only fix on release 1.1's final layout (section Revision 1.2).
+Run R12 built it on R11's database and signed it off: `SIGNOFF PASS
+bme_rev1_2: 29 passed`, no cell added, removed, moved or resized, with every
+own check passing on its layout. The release check of the three releases in
+one `make signoff` from an empty build folder has not been run (section
+Open). Figures below are from R9's sign-off (release 1.0; R10 reads the
+same), R11's (revision 1.1) and R12's (revision 1.2) unless marked.
 
-| target | specification | release 1.0 (R9, R10) | revision 1.1 (R11) |
-|---|---|---|---|
-| search length | 110 cycles or fewer | 109 | 109 (R11 sign-off, bench) |
-| block time, two pairs | 256 cycles or fewer | 215 | 215 |
-| setup, func | met at 1,000 ps | +11.0 ps at SS, +163.5 at TT, +219.3 at FF | +11.0 ps at SS, +160.0 at TT, +206.8 at FF |
-| setup, shift | met at 100 MHz | +458.8 ps at SS | +458.8 ps at SS |
-| hold, func | met | +12.8 ps at SS, +14.0 at TT, +1.8 at FF | +13.2 ps at SS, +14.7 at TT, +1.3 at FF |
-| skew, all flops | 80 ps or less | 76.3 ps at SS, 58.0 ps at FF (`make own-checks`) | 76.1 ps at SS, 57.8 ps at FF (`make rev1_1-own-checks`, 72 spare flops left out) |
-| sign-off clock skew, port skew, clock slew | port skew 50 ps, clock slew 60 ps | 69.5 ps, 26.0 ps, 41.8 ps | 69.3 ps, 25.9 ps, 41.8 ps |
-| memory clock lead at FF | 40 ps or more | 51.2 to 74.9 ps | 51.5 to 75.1 ps |
-| clock-gated flops | 85% or more | 97.2% | 97.2% (spare flops left out) |
-| SLVT cells | 25% or less | 0.2% | 0.4% |
-| utilization | 52% at the floorplan | 52.6% | 52.6% (1.0's floorplan; sign-off reads 54.4% of the core placed, against 54.2%) |
-| cells | about 50,000 (plan 70,000) | 69,197 at synthesis, 74,572 placed | 69,546 at synthesis, 75,528 placed (1,061 added, 105 removed, none moved or resized) |
-| outline | 1.5:1, keep-out 20 x 20 um, die at most 46,428 um2 | die 262.926 x 176.58 um (46,427.5 um2) | the same; pins, pin order and outline frozen |
-| power, workload | | 54.9 mW at TT | 54.9 mW at TT |
-| IR drop | 3% per rail | 1.72% VDD (12.0 mV), 1.58% VSS | 1.72% VDD (12.0 mV) |
-| routing, DRC, LVS | clean | clean | clean |
-| equiv, rtl | final netlist matches | pass | pass, against 1.1's synthesis and its RTL |
-| electrical | slew 320 ps, capacitance per Liberty | no pin over at any corner | no pin over at any corner |
-| mutants | 85% of 30, 70% of 20 control | 90.0%, 100% | 90.0%, 95% (the survivor proved equivalent by the project, section Open) |
-| coverage | 90% lines and branches | 100% | 100% |
-| scan | 16 chains | 16 chains of 533 to 556 flops shift | the same chains (scan description equal to 1.0's) |
-| spare cells | a group within about 30 um of every logic cell | | 36 groups, 468 cells and 72 ties, 60.89 um2, 26.3 um at most |
-| pin access of the abstract | every signal pin reached | 572 of 572, 0 violations (R10) | 572 of 572, 0 violations |
+| target | specification | release 1.0 (R9, R10) | revision 1.1 (R11) | revision 1.2 (R12) |
+|---|---|---|---|---|
+| search length | 110 cycles or fewer | 109 | 109 (R11 sign-off, bench) | 109 |
+| block time, two pairs | 256 cycles or fewer | 215 | 215 | 215 |
+| setup, func | met at 1,000 ps | +11.0 ps at SS, +163.5 at TT, +219.3 at FF | +11.0 ps at SS, +160.0 at TT, +206.8 at FF | +11.0 ps at SS, +159.2 at TT, +207.1 at FF |
+| setup, shift | met at 100 MHz | +458.8 ps at SS | +458.8 ps at SS | +458.8 ps at SS |
+| hold, func | met | +12.8 ps at SS, +14.0 at TT, +1.8 at FF | +13.2 ps at SS, +14.7 at TT, +1.3 at FF | +13.2 ps at SS, +13.6 at TT, +1.6 at FF (the same FF path, from `scan_in[15]`) |
+| skew, all flops | 80 ps or less | 76.3 ps at SS, 58.0 ps at FF (`make own-checks`) | 76.1 ps at SS, 57.8 ps at FF (`make rev1_1-own-checks`, 72 spare flops left out) | 76.3 ps at SS, 58.0 ps at FF (`make rev1_2-own-checks`) |
+| sign-off clock skew, port skew, clock slew | port skew 50 ps, clock slew 60 ps | 69.5 ps, 26.0 ps, 41.8 ps | 69.3 ps, 25.9 ps, 41.8 ps | 69.5 ps, 26.0 ps, 41.8 ps |
+| memory clock lead at FF | 40 ps or more | 51.2 to 74.9 ps | 51.5 to 75.1 ps | 51.2 to 74.9 ps |
+| clock-gated flops | 85% or more | 97.2% | 97.2% (spare flops left out) | 97.2% |
+| SLVT cells | 25% or less | 0.2% | 0.4% | 0.4% |
+| utilization | 52% at the floorplan | 52.6% | 52.6% (1.0's floorplan; sign-off reads 54.4% of the core placed, against 54.2%) | 52.6% (1.0's floorplan; sign-off 54.4%) |
+| cells | about 50,000 (plan 70,000) | 69,197 at synthesis, 74,572 placed | 69,546 at synthesis, 75,528 placed (1,061 added, 105 removed, none moved or resized) | 69,546 at synthesis, 75,528 placed (none added, removed, moved or resized; 16 nets rerouted) |
+| outline | 1.5:1, keep-out 20 x 20 um, die at most 46,428 um2 | die 262.926 x 176.58 um (46,427.5 um2) | the same; pins, pin order and outline frozen | the same; base layers, pins, pin order and outline frozen |
+| power, workload | | 54.9 mW at TT | 54.9 mW at TT | 54.9 mW at TT |
+| IR drop | 3% per rail | 1.72% VDD (12.0 mV), 1.58% VSS | 1.72% VDD (12.0 mV) | 1.72% VDD (12.0 mV) |
+| routing, DRC, LVS | clean | clean | clean | clean |
+| equiv, rtl | final netlist matches | pass | pass, against 1.1's synthesis and its RTL | pass, against 1.2's synthesis and its RTL |
+| electrical | slew 320 ps, capacitance per Liberty | no pin over at any corner | no pin over at any corner | no pin over at any corner |
+| mutants | 85% of 30, 70% of 20 control | 90.0%, 100% | 90.0%, 95% (the survivor proved equivalent by the project, section Open) | 90.0%, 95% (the same draw and survivors as 1.1) |
+| coverage | 90% lines and branches | 100% | 100% | 100% |
+| scan | 16 chains | 16 chains of 533 to 556 flops shift | the same chains (scan description equal to 1.0's) | the same chains (scan description equal to 1.0's) |
+| spare cells | a group within about 30 um of every logic cell | | 36 groups, 468 cells and 72 ties, 60.89 um2, 26.3 um at most | none used; all 36 groups free |
+| pin access of the abstract | every signal pin reached | 572 of 572, 0 violations (R10) | 572 of 572, 0 violations | 572 of 572, 0 violations |
 
 ## Release 1.0
 
@@ -115,6 +121,57 @@ machine, close to the 20-minute aim (ci-rev1_1 and the longer proofs add
 about 4 and 2 minutes to the functional checks). The commits after it
 change only this README.
 
+## Revision 1.2
+
+Revision 1.2 carries `last_winner`, bits 62:59 of the result word: the index
+of the candidate that won the last iteration, which tests L0, so it is L0's
+last step (doc/interface.rst, Result word). It says nothing about L1 and is
+not a convergence flag; bit 63 stays zero. It is a metal-only fix on release
+1.1's final layout: no cell is added, removed, moved or resized, fillers and
+spares included. It is built as follows:
+
+* `make rev1_2-src` applies 1.1's patches and then those in eco/rev1_2/ (RTL,
+  model, bench) to a copy in build/rev1_2/src/; 1.2's cases are in
+  tests/cases/rev1_2/;
+* `make rev1_2-synth` synthesises the patched RTL with release 1.0's script;
+* `make rev1_2-cut` compares 1.1's and 1.2's syntheses and 1.1's final
+  netlist by simulation (eco/rev1_2/cut.py): each changed register's cone is
+  cut where 1.1's layout carries the same signal, matched against 1.1's own
+  gates with an input on a tie, and whatever is left is mapped onto the spare
+  gate types;
+* `make rev1_2-eco` first holds 1.1's final database to the digest of its
+  released base layers (`make base-check-rev1_1`, eco/base/), reads every
+  path from the winner registers, moves the tied inputs to the nets that
+  carry the new signal, or binds spares to the group with the least wire
+  (eco/rev1_2/bind.tcl), routes the touched nets with release 1.0's ECO
+  route, extracts, reads the paths again and measures skew, memory leads and
+  gating; `make rev1_2-finish` writes the GDS and `make rev1_2-views` the
+  views, whose LEF and scan description `make rev1_2-views-same` compares
+  with 1.1's and 1.0's;
+* `signoff run signoff/bme_rev1_2.toml` signs it off with the locked limits,
+  a `[frozen]` table that keeps base layers, placement, pins, pin order and
+  outline against 1.1's final database, equivalence with 1.2's synthesis and
+  the rtl check against the patched RTL.
+
+Release 1.1's ECO now also waits for `make base-check-rev1_0`, which holds
+its start to the digest of release 1.0's routed database; the scripts that
+build 1.0 and 1.1 are unchanged.
+
+The eight flops of bits 62:59 exist in 1.1's layout, and so do the gates
+that take the incoming bits: release 1.0 was synthesised with those bits at
+zero and kept each zero as a tie cell on one gate input. The fix moves those
+eight inputs onto buffered copies of the winner bits (doc/integration.rst,
+Revision 1.2); no spare cell is used. Verdict on R12
+(runs/R12_revision_1_2_metal_fix.rst), on R11's database: `signoff run
+signoff/bme_rev1_2.toml -j 8 --record` ended `SIGNOFF PASS bme_rev1_2: 29
+passed; not applicable: antenna, rebuilt, levels, faults, record` in 24 min
+54 s (peak 11.4 GB), with frozen figures of 0 cells added, removed, moved and
+resized and 16 nets rerouted, and every own check of 1.2 passed
+(`rev1_2-xcheck`, `rev1_2-scan-sim`, `rev1_2-own-checks`,
+`rev1_2-views-check`, `rev1_2-pin-access`, `rev1_2-views-same` and its
+fault, `base-check-bad`). The ECO stage took 53 min (its route 35 min 23 s,
+peak 34.5 GB).
+
 ## Closed
 
 * Release 1.0, signed off on R9 and rebuilt on R10 with the same figures:
@@ -144,15 +201,58 @@ change only this README.
   like a spare but not named as one; the chain check now fails on a plain
   flop outside the reset synchronizer.
 
+* Revision 1.2's field: specified (doc/interface.rst, doc/plan.rst), in the
+  model and its tests, with the review's L1 case and each index 0 to 8
+  winning the last iteration in the cases, checked by 1.2's bench in every
+  result of every run (`make rev1_2-bench-bad` stops it on 1.1's RTL, `make
+  rev1_2-winner-bad` on a copy with bit 62 held), coverage 100% and mutants
+  90.0% and 95% (ci-rev1_2, the draw and survivors of 1.1, whose proofs pass
+  on 1.2's RTL with `make rev1_2-formal`).
+* The released bases: digests of release 1.0's routed database (R10) and of
+  release 1.1's final database (R11) in eco/base/, checked ahead of each ECO
+  stage (`make base-check-rev1_0`, `base-check-rev1_1`); a copy with one
+  filler moved by one site fails (`make base-check-bad`).
+* The metal-only fix as a scripted stage (`make rev1_2-eco`, R12): the cones
+  cut by simulation where 1.1's layout carries the same signal, eight inputs
+  of 1.1's own gates moved off their tie cells onto buffered copies of the
+  winner bits, 16 nets rerouted to zero violations, every path from the
+  winner registers read before and after; sign-off's frozen check reads no
+  cell added, removed, moved or resized with the base layers kept.
+* Release 1.2's views: LEF, bme_scan.def and bme_scan.stil equal 1.1's and
+  1.0's byte for byte (`make rev1_2-views-same`, which fails on a copy with
+  one pin shifted), pin access 572 of 572 pins (R12).
+* CI runs the functional checks in two lanes beside the flow.
+
 ## Open
 
-* The release check for both releases in one invocation from an empty build
-  folder has not been run. R10 (release 1.0, one invocation from empty,
-  4 h 13 min) and R11 (revision 1.1, on a copy of R10's build folder) ran
-  apart; together their stages take about 5 h 40 min at 8 threads (R10 4 h 13 min, and R11's stages about
-  1 h 25 min) on this
-  machine, which was shared with other runs during R10.
-* Control mutants of 1.1 read 95% (19 of 20) in sign-off, against 100% in
+* The release check of the three releases in one `make signoff` from an
+  empty build folder has not been run. R10 (release 1.0 from empty), R11
+  (revision 1.1) and R12 (revision 1.2) ran apart; at their stage times the
+  serial path is about 6 h at 8 threads (1.0 to GDS 3 h 51 min in R10, 1.1's
+  ECO, finish and views 53 min, 1.2's 50 min, 1.2's sign-off 25 min and the
+  own checks beside it), so it needs a session of its own started with
+  nothing else on the machine. `make signoff` runs the releases' independent
+  work side by side and writes each stage's start to build/own/signoff/times.txt.
+* Revision 1.2 uses no spare cell, where the plan has the spares carry the
+  new logic. A binding on the spares alone (R12, first attempt: 24 gates in
+  six groups 20 to 105 um from the result registers) missed setup by
+  159.8 ps at SS on the paths from `res_ready`; the fix then took 1.1's own
+  gates, whose inputs for bits 62:59 sat on tie cells. The spare binding
+  stays in the scripts for a change that no gate of the layout can take, and
+  has run on that attempt only.
+* The winner copies that now also reach the result port (about 50 um more
+  wire each) feed the sequencer and the banks' address registers too: 57
+  endpoints lost more than 5 ps at SS, at most 88.1 ps, and the worst of
+  them keeps 221.2 ps (R12, runs/R12_revision_1_2_metal_fix.rst).
+* R11's build folder was emptied once during R12 by a rerun of 1.1's ECO
+  stage: the rule of 1.1's cones in eco/rev1_1/rev1_1.mk compares the dates of
+  two scripts, which a new checkout makes newer than an old build folder. It
+  is left as released; R11's routed database was put back from its
+  round-check copy and refilled, and its digest equals R11's.
+* The rtl check of 1.2 rests on random cycles for 2 of 28,759 compare points
+  (`result_port.res_data[63]`, `result_port.tail_q[72]`, bit 63 of both
+  entries), by its note.
+* Control mutants of 1.1 and 1.2 read 95% (19 of 20) in sign-off, against 100% in
   release 1.0: the command's own proof of mutant 95 (`reset` inverted in
   the enable of the clear of block 7's pair count) ran out of time on 1.1's
   RTL, where it finished in 4.4 s on 1.0's. The project's proof
@@ -178,7 +278,10 @@ change only this README.
   second attempt; small pieces of code are repeated (the duplicates tool:
   net walks in flow/checks and flow/cts_post.tcl, netlist writing, chain
   wiring, the ECO's report count, tests/formal's maps, the two RTL loaders'
-  block bookkeeping and the SRAM wrappers).
+  block bookkeeping and the SRAM wrappers). Revision 1.2 repeats 1.1's
+  scripts, which stay as released, in three places: the copy and synthesis
+  rules of eco/rev1_2/rev1_2.mk, the endpoint comparison of cut.py and the
+  wire removal of bind.tcl.
 
 ## Tools
 
@@ -191,14 +294,17 @@ Icarus Verilog, KLayout, SymbiYosys with yices, and Python 3 with pytest.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff --only lock,design,bench,coverage,mutants` on both releases, the four-state Icarus run and its fault, the flow to placement (without its timing- and routability-driven modes), `signoff --early` on the placed database and the floorplan check with its fault |
+| `make ci` | the test command: model tests, `signoff --only lock,design,bench,coverage,mutants` on the three releases, the four-state Icarus run and its fault, the proofs, the flow to placement (without its timing- and routability-driven modes), `signoff --early` on the placed database and the floorplan check with its fault |
 | `make bench` | every bench run on the RTL, outside sign-off |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | flow stages under build/flow, redone when their inputs' content changes; `route` is the detailed route, `eco` the rounds of extraction, repair, reroute and check on the routed database (flow/eco*.tcl, `ECO_ROUNDS`), then the filler cells |
-| `make signoff` | both releases: the flow to GDS and the views of 1.0, revision 1.1's ECO, finish and views, `signoff run signoff/bme.toml` and `signoff run signoff/bme_rev1_1.toml`, then the own checks of 1.0 (`xcheck`, `scan-sim`, `own-checks`, `views-check`) and of 1.1 (`rev1_1-xcheck`, `rev1_1-scan-sim`, `rev1_1-own-checks`, `rev1_1-views-check`, `rev1_1-pin-access`) |
+| `make signoff` | the three releases in one invocation: release 1.0's flow to GDS and views beside the revisions' syntheses; revision 1.1's ECO, finish and views beside 1.0's sign-off; revision 1.2's beside 1.1's sign-off; then 1.2's sign-off beside the own checks of 1.0 (`xcheck`, `scan-sim`, `own-checks`, `views-check`) and 1.1 (`rev1_1-xcheck`, `rev1_1-scan-sim`, `rev1_1-own-checks`, `rev1_1-views-check`, `rev1_1-pin-access`), then those of 1.2 (`rev1_2-xcheck`, `rev1_2-scan-sim`, `rev1_2-own-checks`, `rev1_2-views-check`, `rev1_2-pin-access`, `rev1_2-views-same` and its fault, `base-check-bad`); stage times in build/own/signoff/times.txt |
 | `make rev1_1-src`, `rev1_1-synth`, `rev1_1-eco`, `rev1_1-finish`, `rev1_1-views` | revision 1.1: the patched copy, its synthesis, the ECO on release 1.0's routed database, the GDS and the views, under build/rev1_1 |
 | `make rev1_1-bench`, `rev1_1-model`, `rev1_1-cases`, `rev1_1-formal` | revision 1.1's bench, model tests, cases (written into tests/cases/rev1_1/) and proofs; `ci-rev1_1` is its part of CI |
 | `make pin-access` | the pin-access trial of the abstract (`PIN_ACCESS_LEF`; `pin-access-bad` must fail) |
 | `make rev1_1-images` | pictures of 1.1's layout: signal routing over the cells, and the spare groups |
+| `make rev1_2-src`, `rev1_2-synth`, `rev1_2-cut`, `rev1_2-eco`, `rev1_2-finish`, `rev1_2-views`, `rev1_2-images` | revision 1.2: the patched copy, its synthesis, the cut cones, the metal-only ECO on release 1.1's final database, the GDS, the views and the pictures, under build/rev1_2 |
+| `make rev1_2-bench`, `rev1_2-model`, `rev1_2-cases`, `rev1_2-formal`, `rev1_2-bench-bad`, `rev1_2-winner-bad` | revision 1.2's bench, model tests, cases (written into tests/cases/rev1_2/), proofs and the bench's two faults; `ci-rev1_2` is its part of CI |
+| `make base-check-rev1_0`, `base-check-rev1_1` | the start of each ECO against the digest of the released base (eco/base/); `base-check-bad` must fail on a copy with one filler moved by one site |
 | `make power` | power of the finished layout by class and unit, on the workload, idle and a long stall, at SS, TT and FF (doc/power.rst); `make power-guard` measures the lane operand hold |
 | `make formal` | port-equivalence proofs of the surviving mutants (`make formal-bad` must fail) |
 | `make views` | the hand-off views under build/views (doc/handoff.rst) |

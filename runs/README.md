@@ -26,6 +26,7 @@ the SRAMs' typical-only view, in ps. Area is standard cells plus macros.
 | R9 | RTL 0449640, flow of 6e62047; `NUM_CORES` = 8, `make signoff` in one invocation from an empty build folder in a fresh clone | GDS and sign-off: SIGNOFF PASS (28 passed, signoff/pending empty); own checks pass; finished database byte-identical to R8's | +11.0 at sign-off, SS | 0 | +12.8 at SS, +1.8 at FF (func) | 0 at global route | 0 router violations after the detailed route and after each ECO round (round 1's second router report names a shape of the first attempt's wires); sign-off routing, drc, lvs clean | 23,959 (10,106 cells, 13,853 macros) | R9_release_from_empty.rst |
 | R10 | 1fdb5ad (release 1.0's RTL, flow and sign-off of 6e62047); `NUM_CORES` = 8, `make signoff` in one invocation from an empty build folder in a fresh clone, on a replaced machine | GDS and sign-off: SIGNOFF PASS (28 passed); own checks pass; every sign-off figure equal to R9's | +11.0 at sign-off, SS | 0 | +12.8 at SS, +1.8 at FF (func) | 0 at global route | 0 router violations after the detailed route and after each ECO round; sign-off routing, drc, lvs clean | 23,959 (10,106 cells, 13,853 macros) | R10_release_rebuilt.rst |
 | R11 | revision 1.1: RTL patch and ECO of 49a2fce on a copy of R10's build folder (release 1.0's stages up to date); `NUM_CORES` = 8; three attempts (R11 record) | ECO round 1 to GDS, views and sign-off of 1.1: SIGNOFF PASS bme_rev1_1 (29 passed); own checks of 1.1 pass | +11.0 at sign-off, SS (first attempt -39.1 on the new paths after routing) | 0 | +13.2 at SS, +1.3 at FF (func) | not rerun (ECO) | 0 router violations after the ECO route; sign-off routing, drc, lvs clean | 24,061 (10,208 cells, 13,853 macros) | R11_revision_1_1_eco.rst |
+| R12 | revision 1.2: RTL patch and metal-only ECO of the release commit, on R11's database (restored, digest equal); `NUM_CORES` = 8; two attempts (R12 record) | ECO to GDS, views and sign-off of 1.2: SIGNOFF PASS bme_rev1_2 (29 passed, frozen: no cell added, removed, moved or resized); own checks of 1.2 pass | +11.0 at sign-off, SS (first attempt, on spares, -159.8 in the flow's reading) | 0 | +13.2 at SS, +1.6 at FF (func) | not rerun (ECO) | 0 router violations after the ECO route; sign-off routing, drc, lvs clean | 24,061 (10,208 cells, 13,853 macros) | R12_revision_1_2_metal_fix.rst |
 
 Pictures: bme_placed.png is the placement of R5, written by `make flow-image`;
 the placed databases of R6 to R8 are byte-identical to R5's, so it is also
@@ -39,3 +40,9 @@ over the cells in a 12 x 8 um window over the copied cones beside bme_select,
 and bme_rev1_1_spares.png the spare groups (red) with their 30 um reach over
 the dimmed layout, both of R11's finished layout, written by `make
 rev1_1-images` and reduced the same way.
+bme_rev1_2_routed_window.png shows the signal routing of R12's finished
+layout in a window of x 195 to 259 um and y 112 to 142 um, with the four
+winner copies that the fix extends drawn in black from `select` on the left
+to the result port's gates on the right, and bme_rev1_2_spares.png the spare
+groups of R12, all free (a used spare would be green), both written by `make
+rev1_2-images` and reduced as above.
