@@ -378,4 +378,5 @@ found are in the field's meaning, the base of the fix, its timing and CI.
      - The functional checks run in two lanes beside the flow: model tests
        and the three releases' bench, coverage and mutants in one, the
        proofs and the four-state run in the other.
-     - ``bash .ci/run`` on a clean clone (README, Status)
+     - ``bash .ci/run`` on a clean clone of ab444a1: 8 passed, 0 failed, in
+       15 min 30 s

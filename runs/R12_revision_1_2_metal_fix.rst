@@ -97,6 +97,9 @@ into the eight registers, hold FF       +27.79           +27.79
 new paths, winner to bits 62:59, SS     none             +486.4 to +541.4
 ======================================  ===============  ===============
 
+The stage ran with the scripts of ab444a1 but for paths.tcl, whose readings
+into the eight registers were added after it; that final paths.tcl was then
+run by hand on the same two databases, and the tables below are its reports.
 The paths from each winner register were read to every endpoint at SS on
 1.1's extraction before binding and on 1.2's after
 (build/rev1_2/flow/reports/asap7/bme/base/5_4_eco_paths_before.rpt and

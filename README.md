@@ -172,6 +172,16 @@ resized and 16 nets rerouted, and every own check of 1.2 passed
 fault, `base-check-bad`). The ECO stage took 53 min (its route 35 min 23 s,
 peak 34.5 GB).
 
+The figures of revision 1.2 come from R12, which ran the scripts of ab444a1
+(its path readings into the changed registers were added there and run by
+hand on R12's databases, runs/R12_revision_1_2_metal_fix.rst). CI (`bash
+.ci/run` on a clean clone of ab444a1 with an empty HOME and CI=true) passed
+with 8 passed, 0 failed, in 15 min 30 s on an otherwise idle machine, the
+functional checks in two lanes beside the flow. Release 1.2 is not yet
+tagged: it waits for the release check of the three releases in one
+invocation (section Open). The commits after ab444a1 change only this README,
+the run records and the review table's CI figure.
+
 ## Closed
 
 * Release 1.0, signed off on R9 and rebuilt on R10 with the same figures:
@@ -221,7 +231,8 @@ peak 34.5 GB).
 * Release 1.2's views: LEF, bme_scan.def and bme_scan.stil equal 1.1's and
   1.0's byte for byte (`make rev1_2-views-same`, which fails on a copy with
   one pin shifted), pin access 572 of 572 pins (R12).
-* CI runs the functional checks in two lanes beside the flow.
+* CI runs the functional checks in two lanes beside the flow: 8 passed, 0
+  failed, in 15 min 30 s on ab444a1, against 19 min 1 s on 1.1 in one lane.
 
 ## Open
 
