@@ -180,7 +180,7 @@ with 8 passed, 0 failed, in 15 min 30 s on an otherwise idle machine, the
 functional checks in two lanes beside the flow. Release 1.2 is not yet
 tagged: it waits for the release check of the three releases in one
 invocation (section Open). The commits after ab444a1 change only this README,
-the run records and the review table's CI figure.
+the run records (R12, R13) and the review table's CI figure.
 
 ## Closed
 
@@ -237,7 +237,12 @@ the run records and the review table's CI figure.
 ## Open
 
 * The release check of the three releases in one `make signoff` from an
-  empty build folder has not been run. R10 (release 1.0 from empty), R11
+  empty build folder has not been run. Run R13 ran `make signoff` over the
+  built folders (every stage up to date) and gave `SIGNOFF PASS bme: 29
+  passed` and `SIGNOFF PASS bme_rev1_1: 30 passed` (its figures equal to
+  R11's) with their own checks passing, in the target's phase order; it was
+  stopped in 1.2's sign-off to land, before 1.2's own checks and the summary
+  (runs/R13_signoff_three_releases_built.rst). R10 (release 1.0 from empty), R11
   (revision 1.1) and R12 (revision 1.2) ran apart; at their stage times the
   serial path is about 6 h at 8 threads (1.0 to GDS 3 h 51 min in R10, 1.1's
   ECO, finish and views 53 min, 1.2's 50 min, 1.2's sign-off 25 min and the

@@ -27,6 +27,7 @@ the SRAMs' typical-only view, in ps. Area is standard cells plus macros.
 | R10 | 1fdb5ad (release 1.0's RTL, flow and sign-off of 6e62047); `NUM_CORES` = 8, `make signoff` in one invocation from an empty build folder in a fresh clone, on a replaced machine | GDS and sign-off: SIGNOFF PASS (28 passed); own checks pass; every sign-off figure equal to R9's | +11.0 at sign-off, SS | 0 | +12.8 at SS, +1.8 at FF (func) | 0 at global route | 0 router violations after the detailed route and after each ECO round; sign-off routing, drc, lvs clean | 23,959 (10,106 cells, 13,853 macros) | R10_release_rebuilt.rst |
 | R11 | revision 1.1: RTL patch and ECO of 49a2fce on a copy of R10's build folder (release 1.0's stages up to date); `NUM_CORES` = 8; three attempts (R11 record) | ECO round 1 to GDS, views and sign-off of 1.1: SIGNOFF PASS bme_rev1_1 (29 passed); own checks of 1.1 pass | +11.0 at sign-off, SS (first attempt -39.1 on the new paths after routing) | 0 | +13.2 at SS, +1.3 at FF (func) | not rerun (ECO) | 0 router violations after the ECO route; sign-off routing, drc, lvs clean | 24,061 (10,208 cells, 13,853 macros) | R11_revision_1_1_eco.rst |
 | R12 | revision 1.2: RTL patch and metal-only ECO of the release commit, on R11's database (restored, digest equal); `NUM_CORES` = 8; two attempts (R12 record) | ECO to GDS, views and sign-off of 1.2: SIGNOFF PASS bme_rev1_2 (29 passed, frozen: no cell added, removed, moved or resized); own checks of 1.2 pass | +11.0 at sign-off, SS (first attempt, on spares, -159.8 in the flow's reading) | 0 | +13.2 at SS, +1.6 at FF (func) | not rerun (ECO) | 0 router violations after the ECO route; sign-off routing, drc, lvs clean | 24,061 (10,208 cells, 13,853 macros) | R12_revision_1_2_metal_fix.rst |
+| R13 | a72a2e9, `make signoff NUM_CORES=8` over the built folders of R10, R11 and R12 | sign-off of 1.0 and 1.1 and their own checks: SIGNOFF PASS bme (29), SIGNOFF PASS bme_rev1_1 (30, record equal to R11's); stopped in 1.2's sign-off | +11.0 at sign-off, SS (1.0, 1.1) | 0 | +12.8 / +13.2 at SS | not rerun | sign-off routing, drc, lvs clean (1.0, 1.1) | as R10, R11 | R13_signoff_three_releases_built.rst |
 
 Pictures: bme_placed.png is the placement of R5, written by `make flow-image`;
 the placed databases of R6 to R8 are byte-identical to R5's, so it is also
