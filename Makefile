@@ -8,7 +8,7 @@ BENCH := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("desig
 RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 SIM_MODELS := tb/sram/fakeram7_64x256.sv tb/sram/fakeram_256x128.sv tb/cells/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: all bench model cases signoff views ci ci-model ci-signoff ci-xcheck ci-formal ci-flow ci-early xcheck xcheck-bad
+.PHONY: all bench model cases signoff views ci ci-model ci-signoff ci-xcheck ci-formal ci-flow ci-early xcheck xcheck-bad size-check rev1_1-size-check rev1_2-size-check ci-size
 
 all: views rev1_1-views rev1_2-views
 
@@ -22,7 +22,7 @@ cases:
 # rtl bench, own quick build outside sign-off
 $(BUILD)/bench/Vbme_tb: $(RTL) $(BENCH) $(SIM_MODELS)
 	mkdir -p $(BUILD)/bench
-	verilator --binary --timing -j 4 -Wno-fatal --top-module bme_tb \
+	verilator --binary --timing -j 4 -Wno-fatal -Werror-USERFATAL --top-module bme_tb \
 		--Mdir $(BUILD)/bench -o Vbme_tb $(SIM_MODELS) $(RTL) $(BENCH) >$(BUILD)/bench/build.log 2>&1 \
 		|| { tail -30 $(BUILD)/bench/build.log; exit 1; }
 
@@ -94,8 +94,8 @@ include eco/rev1_2/rev1_2.mk
 
 # ci: the checks that every landing runs, one line each, then a count. The
 # functional checks run in two lanes beside the flow, which takes the longest.
-CI_LANES := "ci-model ci-signoff ci-rev1_1 ci-rev1_2" "ci-formal ci-xcheck"
-CI_CHECKS := ci-model ci-signoff ci-rev1_1 ci-rev1_2 ci-formal ci-xcheck
+CI_LANES := "ci-model ci-signoff ci-rev1_1 ci-rev1_2 ci-size" "ci-formal ci-xcheck"
+CI_CHECKS := ci-model ci-signoff ci-rev1_1 ci-rev1_2 ci-size ci-formal ci-xcheck
 CI_FLOW := ci-flow ci-early
 # CI places without the timing- and routability-driven modes (2 instead of 10
 # minutes); what it checks on the placed database (constraints, floorplan,
@@ -155,3 +155,36 @@ xcheck-bad:
 		$(filter-out rtl/bme_reset_sync.sv,$(RTL)) $(BUILD)/xcheck_bad/bme_reset_sync.sv
 	vvp -n $(BUILD)/xcheck_bad/sim | tee $(BUILD)/xcheck_bad/run.log
 	grep -q '^XCHECK FAIL' $(BUILD)/xcheck_bad/run.log
+
+# Elaboration at a size that the design does not compute must stop with the
+# RTL's error, in the bench's simulator and in synthesis's reader; 16 and 8
+# must elaborate (interface, Parameters).
+SIZE_UNSUPPORTED ?= 12
+size-check:
+	@rm -rf $(BUILD)/size_check && mkdir -p $(BUILD)/size_check
+	@cd $(BUILD)/size_check && fail=0; \
+	for size in 16 8 $(SIZE_UNSUPPORTED); do \
+		verilator --lint-only -Wno-fatal -Werror-USERFATAL -Wno-lint -Wno-style --top-module bme -GSAMPLES_PER_CYCLE=$$size \
+			$(addprefix $(CURDIR)/,$(SIM_MODELS) $(RTL)) >verilator_$$size.log 2>&1; echo $$? >verilator_$$size.status; \
+		yosys -p "read_slang --top bme -G SAMPLES_PER_CYCLE=$$size $(addprefix $(CURDIR)/,$(SIM_MODELS) $(RTL))" \
+			>slang_$$size.log 2>&1; echo $$? >slang_$$size.status; \
+		for tool in verilator slang; do \
+			status=$$(cat $${tool}_$$size.status); \
+			if [ $$size = 16 ] || [ $$size = 8 ]; then \
+				if [ $$status = 0 ]; then echo "PASS $$tool elaborates at $$size"; \
+				else echo "FAIL $$tool stops at $$size (status $$status)"; tail -5 $${tool}_$$size.log; fail=1; fi; \
+			elif [ $$status != 0 ] && grep -q "SAMPLES_PER_CYCLE = $$size is not supported" $${tool}_$$size.log; then \
+				echo "PASS $$tool stops at $$size with the size error"; \
+			elif [ $$status = 0 ]; then echo "FAIL $$tool elaborates at $$size"; fail=1; \
+			else echo "FAIL $$tool stops at $$size without the size error (status $$status)"; tail -5 $${tool}_$$size.log; fail=1; fi; \
+		done; \
+	done; exit $$fail
+
+# the same on the revisions' patched RTL, which carries release 1.0's checks
+rev1_1-size-check: rev1_1-src
+	$(MAKE) --no-print-directory size-check BUILD=$(REV11) RTL='$(REV11_RTL)'
+
+rev1_2-size-check: rev1_2-src
+	$(MAKE) --no-print-directory size-check BUILD=$(REV12) RTL='$(REV12_RTL)'
+
+ci-size: size-check rev1_1-size-check rev1_2-size-check

@@ -142,4 +142,10 @@ module bme_lane #(
     end
   end
 
+  // ROWS = SAMPLES_PER_CYCLE / 8 drops any remainder: the design computes the
+  // plan's results at 16 and 8 only, so any other size stops elaboration.
+  if (SAMPLES_PER_CYCLE != 16 && SAMPLES_PER_CYCLE != 8) begin : unsupported_size
+    $fatal(1, "bme_lane: SAMPLES_PER_CYCLE = %0d is not supported; the design computes 16 or 8", SAMPLES_PER_CYCLE);
+  end
+
 endmodule

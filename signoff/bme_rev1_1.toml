@@ -65,7 +65,12 @@ reason = "scan flops are swapped in and stitched into 16 chains after global pla
 # table names are ignored in every word (interface, Command words).
 [[allow]]
 what = "unread_input"
-names = ["cmd_data[4*]", "cmd_data[5*]", "cmd_data[60]", "cmd_data[61]"]
+names = [
+  "cmd_data[40]", "cmd_data[41]", "cmd_data[42]", "cmd_data[43]", "cmd_data[44]", "cmd_data[45]",
+  "cmd_data[46]", "cmd_data[47]", "cmd_data[48]", "cmd_data[49]", "cmd_data[50]", "cmd_data[51]",
+  "cmd_data[52]", "cmd_data[53]", "cmd_data[54]", "cmd_data[55]", "cmd_data[56]", "cmd_data[57]",
+  "cmd_data[58]", "cmd_data[59]", "cmd_data[60]", "cmd_data[61]",
+]
 reason = "bits 61:40 of a command word name no field and are ignored"
 
 # rst_n is asynchronous at the pin and passes a two-flop synchronizer
