@@ -158,7 +158,7 @@ xcheck-bad:
 
 # Elaboration at a size that the design does not compute must stop with the
 # RTL's error, in the bench's simulator and in synthesis's reader; 16 and 8
-# must elaborate (interface, Parameters).
+# must elaborate (plan, Units).
 SIZE_UNSUPPORTED ?= 12
 size-check:
 	@rm -rf $(BUILD)/size_check && mkdir -p $(BUILD)/size_check

@@ -229,8 +229,8 @@ mode decision forms its own rate term as cost less ``sad`` (interface, Result
 word). Bits 63:59 stay zero. Release 1.0 drives bits 58:44 zero, so a mode
 decision that reads the field must know which release it is connected to.
 Nothing else at the ports changes: the timing of ``res_data`` and the result
-budget are those of release 1.0, and the search and block cycle counts stay
-109 and 215.
+budget are those of release 1.0, and the workload's search and block cycle
+counts, with its fills, stay 109 and 215.
 
 Revision 1.1 is an ECO on release 1.0's routed layout (run R11). Every cell
 of release 1.0 keeps its place, and the pins, their order and the outline are
@@ -288,8 +288,8 @@ that won the search's last iteration (interface, Result word). That iteration
 tests L0, so the field is L0's last step. It tells nothing about L1 and is not
 a convergence flag. Bit 63 stays zero, and releases 1.0 and 1.1 drive bits
 62:59 zero, so a mode decision that reads the field must know which release
-it is connected to. Nothing else at the ports changes, and the search and
-block cycle counts stay 109 and 215.
+it is connected to. Nothing else at the ports changes, and the workload's
+search and block cycle counts, with its fills, stay 109 and 215.
 
 Revision 1.2 is a metal-only fix on release 1.1's final layout (run R12). No
 cell is added, removed, moved or resized, fillers and spares included, so

@@ -169,10 +169,13 @@ of its tests. Bit 63 is zero in every revision.
 Jobs, slots and blocks
 ----------------------
 
-The command port holds up to four jobs that have not started. Jobs start in
-the order in which they were accepted, one at a time, and their results leave
-in the same order. A job starts when the previous search has finished and
-both its slot and its block are valid.
+The command port holds up to four jobs that have not started. With four
+waiting and none able to start, it also takes a fifth head word and holds it,
+and that job's predictor word waits. With ``res_ready`` low it takes seven
+jobs: two whose results are held, one that has started and stalls, and four
+that have not started. Jobs start in the order in which they were accepted,
+one at a time, and their results leave in the same order. A job starts when
+the previous search has finished and both its slot and its block are valid.
 
 Each window slot and each CTU block is in one of four states.
 
@@ -195,10 +198,8 @@ A reference row, or a completed CTU row pair, is written only while its slot
 or block is free or loading. One whose slot or block is valid or retiring
 when its turn comes waits in its loader until the slot or block is free, and
 every row accepted after it waits behind it. A waiting row never stalls the
-search. Ready falls once the loader is full, and while a row waits the port
-accepts at most four more rows. The loader learns of a wait from its pin
-register, one cycle after the transfer, so at least one row can always be
-accepted behind a waiting row.
+search. Ready falls once the loader is full, and also while a row waits. While
+a row waits the port accepts at most four more rows of any kind.
 
 A completed CTU row pair leaves no even row held, so an odd row repeated
 after its pair is discarded.
@@ -261,11 +262,14 @@ reset.
 Timing
 ------
 
-A search takes at most 110 cycles: with jobs queued, slots and blocks loaded
-and ``res_ready`` high, ``res_valid`` rises for each job at most 110 cycles
-after it rose for the previous one, and at most 110 cycles after the job became
-able to start. With two jobs per block, a block therefore takes at most 256
-cycles.
+A job's search counts from the later of two events: the rise of
+``res_valid`` for the previous job, and the transfer of the last command word
+or fill row that the job needs, with no waiting row ahead of it. With
+``res_ready`` high and no fill row forced into a memory (Conflicts),
+``res_valid`` rises for the job at most 110 cycles after that event at
+``SAMPLES_PER_CYCLE`` = 16, so with two jobs per block a block takes at most
+256 cycles. At 8 the bound is 160 cycles, and one job fits a block. Each
+forced write adds one cycle to the search in which it falls.
 
 Scan
 ----

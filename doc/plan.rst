@@ -108,11 +108,13 @@ module                 function
 ``bme_sram_256x128``   CTU macro with its own clock gate
 =====================  ======================================================
 
-``SAMPLES_PER_CYCLE`` sets the samples that each lane takes per cycle. At 16
-(the design point) a cycle covers two block rows and an iteration reads for 8
-cycles. At 8 a cycle covers one block row and an iteration reads for 16
-cycles, so a search takes about 150 to 160 cycles and only one reference pair
-fits a block.
+``SAMPLES_PER_CYCLE`` sets the samples that each lane takes per cycle. It
+takes 16 or 8. Any other value stops elaboration with an error, because the
+units divide it by 8 and would drop the remainder. At 16 (the design point) a
+cycle covers two block rows and an iteration reads for 8 cycles. At 8 a cycle
+covers one block row and an iteration reads for 16 cycles, so a search takes
+at most 160 cycles (interface, Timing) and only one reference pair fits a
+block.
 
 Memories
 --------

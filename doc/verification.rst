@@ -65,9 +65,9 @@ write, and a search on the slot written this way is checked against the model.
 Each burst gives two forced writes, both with the bank's read waiting, so
 every bank is hit twice. The run prints the count for each bank and fails if
 any bank has none. The interface specification lets ``ref_fill_ready`` fall
-only for a full loader, so while it follows a burst the testbench also
-requires a low ready to be high again in the cycle after an edge that leaves
-fewer than four rows held and none waiting.
+for a full loader and while a row waits, so while it follows a burst the
+testbench also requires a low ready to be high again in the cycle after an
+edge that leaves fewer than four rows held and none waiting.
 
 ``resready`` opens with four jobs on which ``res_ready`` is low from the first
 result for 400 cycles. The first two jobs cost 0 (flat content, lambda 0), the
@@ -279,6 +279,12 @@ Own checks
 and fails if a ready output or ``res_valid`` is unknown in any of 200 cycles
 after reset. ``make xcheck-bad`` runs it on a copy whose reset never acts, and
 passes only if the check fails there.
+
+``make size-check`` elaborates the top at ``SAMPLES_PER_CYCLE`` 16, 8 and 12,
+in Verilator (as the bench builds it) and in Yosys's read_slang (as synthesis
+reads it). It passes only if 16 and 8 elaborate and 12 stops with the size
+error of the RTL. ``rev1_1-size-check`` and ``rev1_2-size-check`` run it on the
+revisions' patched RTL, and CI runs all three (``ci-size``).
 
 The floorplan check (flow/check_floorplan.tcl) holds the placed database to
 the outline, utilization, keep-out, pin sides, macro orientations, scan chains

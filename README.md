@@ -35,8 +35,9 @@ same), R11's (revision 1.1) and R12's (revision 1.2) unless marked.
 
 | target | specification | release 1.0 (R9, R10) | revision 1.1 (R11) | revision 1.2 (R12) |
 |---|---|---|---|---|
-| search length | 110 cycles or fewer | 109 | 109 (R11 sign-off, bench) | 109 |
-| block time, two pairs | 256 cycles or fewer | 215 | 215 | 215 |
+| search length, workload with its fills | 110 cycles or fewer | 109 | 109 (R11 sign-off, bench) | 109 |
+| block time, two pairs, workload with its fills | 256 cycles or fewer | 215 | 215 | 215 |
+| size parameter | 16 planned, 8 to 16 accepted | 16 and 8 only, a miss against the range. From this checkout 9 to 15 stop elaboration with an error (`make size-check`); at the release commit they elaborate and give wrong results | the same as 1.0 | 16 and 8 only, a miss against the range; 9 to 15 stop elaboration with an error |
 | setup, func | met at 1,000 ps | +11.0 ps at SS, +163.5 at TT, +219.3 at FF | +11.0 ps at SS, +160.0 at TT, +206.8 at FF | +11.0 ps at SS, +159.2 at TT, +207.1 at FF |
 | setup, shift | met at 100 MHz | +458.8 ps at SS | +458.8 ps at SS | +458.8 ps at SS |
 | hold, func | met | +12.8 ps at SS, +14.0 at TT, +1.8 at FF | +13.2 ps at SS, +14.7 at TT, +1.3 at FF | +13.2 ps at SS, +13.6 at TT, +1.6 at FF (the same FF path, from `scan_in[15]`) |
@@ -312,6 +313,7 @@ Icarus Verilog, KLayout, SymbiYosys with yices, and Python 3 with pytest.
 |---|---|
 | `make ci` | the test command: model tests, `signoff --only lock,design,bench,coverage,mutants` on the three releases, the four-state Icarus run and its fault, the proofs, the flow to placement (without its timing- and routability-driven modes), `signoff --early` on the placed database and the floorplan check with its fault |
 | `make bench` | every bench run on the RTL, outside sign-off |
+| `make size-check` | elaboration at `SAMPLES_PER_CYCLE` 16 and 8 passes and at 12 stops with the RTL's size error, in Verilator and read_slang; `rev1_1-size-check` and `rev1_2-size-check` on the patched copies |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | flow stages under build/flow, redone when their inputs' content changes; `route` is the detailed route, `eco` the rounds of extraction, repair, reroute and check on the routed database (flow/eco*.tcl, `ECO_ROUNDS`), then the filler cells |
 | `make signoff` | the three releases in one invocation: release 1.0's flow to GDS and views beside the revisions' syntheses; revision 1.1's ECO, finish and views beside 1.0's sign-off; revision 1.2's beside 1.1's sign-off; then 1.2's sign-off beside the own checks of 1.0 (`xcheck`, `scan-sim`, `own-checks`, `views-check`) and 1.1 (`rev1_1-xcheck`, `rev1_1-scan-sim`, `rev1_1-own-checks`, `rev1_1-views-check`, `rev1_1-pin-access`), then those of 1.2 (`rev1_2-xcheck`, `rev1_2-scan-sim`, `rev1_2-own-checks`, `rev1_2-views-check`, `rev1_2-pin-access`, `rev1_2-views-same` and its fault, `base-check-bad`); stage times in build/own/signoff/times.txt |
 | `make rev1_1-src`, `rev1_1-synth`, `rev1_1-eco`, `rev1_1-finish`, `rev1_1-views` | revision 1.1: the patched copy, its synthesis, the ECO on release 1.0's routed database, the GDS and the views, under build/rev1_1 |
