@@ -37,14 +37,16 @@ bench: $(BUILD)/bench/Vbme_tb
 
 # Sign-off of the three releases from one invocation. Work that does not
 # depend on the running stage goes beside it: the revisions' syntheses beside
-# release 1.0's flow, each release's sign-off beside the next ECO, never two
-# routes at once. Each configuration's verdict and each own check is one line;
-# a miss of any fails the target.
+# release 1.0's flow, each release's own checks beside the next ECO, and the
+# three sign-offs together at the end. No sign-off runs beside a route, whose
+# 33 to 34.5 GB and a sign-off's 11.4 GB leave the 48 GB machine no room.
+# Each configuration's verdict and each own check is one line; a miss of any
+# fails the target.
 OWN_CHECKS := xcheck scan-sim own-checks views-check
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS ?=
-# sign-off beside a route keeps to what the route leaves of the 15 cores
-SIGNOFF_JOBS ?= 6
+# the three sign-offs share the 15 cores
+SIGNOFF_JOBS ?= 5
 SIGNOFF_LOG := $(BUILD)/own/signoff
 
 define signoff_release
@@ -64,16 +66,17 @@ signoff:
 	$(MAKE) --no-print-directory rev1_1-synth rev1_2-synth >$(SIGNOFF_LOG)/synth_revisions.log 2>&1 & \
 	$(MAKE) --no-print-directory finish views; status=$$?; wait $$! || status=1; [ $$status = 0 ]
 	@date -u +'%F %T release 1.0 finished' | tee -a $(SIGNOFF_LOG)/times.txt
-	$(call signoff_release,signoff/bme.toml,bme) & \
+	$(call own_checks,$(OWN_CHECKS),rev1_0) & \
 	$(MAKE) --no-print-directory rev1_1-finish rev1_1-views; status=$$?; wait; [ $$status = 0 ]
-	@date -u +'%F %T revision 1.1 finished, release 1.0 signed' | tee -a $(SIGNOFF_LOG)/times.txt
-	$(call signoff_release,signoff/bme_rev1_1.toml,bme_rev1_1) & \
+	@date -u +'%F %T revision 1.1 finished, own checks of 1.0 done' | tee -a $(SIGNOFF_LOG)/times.txt
+	$(call own_checks,$(REV11_OWN_CHECKS),rev1_1) & \
 	$(MAKE) --no-print-directory rev1_2-finish rev1_2-views; status=$$?; wait; [ $$status = 0 ]
-	@date -u +'%F %T revision 1.2 finished, revision 1.1 signed' | tee -a $(SIGNOFF_LOG)/times.txt
+	@date -u +'%F %T revision 1.2 finished, own checks of 1.1 done' | tee -a $(SIGNOFF_LOG)/times.txt
+	$(call signoff_release,signoff/bme.toml,bme) & \
+	$(call signoff_release,signoff/bme_rev1_1.toml,bme_rev1_1) & \
 	$(call signoff_release,signoff/bme_rev1_2.toml,bme_rev1_2) & \
-	$(call own_checks,$(OWN_CHECKS),rev1_0); $(call own_checks,$(REV11_OWN_CHECKS),rev1_1); wait
-	$(call own_checks,$(REV12_OWN_CHECKS),rev1_2)
-	@date -u +'%F %T own checks done' | tee -a $(SIGNOFF_LOG)/times.txt
+	$(call own_checks,$(REV12_OWN_CHECKS),rev1_2); wait
+	@date -u +'%F %T three releases signed, own checks done' | tee -a $(SIGNOFF_LOG)/times.txt
 	@failed=0; for config in bme bme_rev1_1 bme_rev1_2; do \
 		grep -h '^SIGNOFF' $(SIGNOFF_LOG)/$$config.log || echo "no verdict for $$config"; \
 		[ "$$(cat $(SIGNOFF_LOG)/$$config.status)" = 0 ] || failed=$$((failed + 1)); \

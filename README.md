@@ -17,21 +17,22 @@ integration notes (doc/integration.rst) and the review table
 
 ## Status
 
-Release 1.0 is signed off (commit 2c7b5ec, section Release 1.0) and was
-rebuilt on this machine from an empty build folder (run R10, at 1fdb5ad:
-`SIGNOFF PASS bme: 28 passed`, own checks pass, R9's figures to the last
-digit, 4 h 13 min at 8 threads, peak 33.8 GB). Revision 1.1 adds the winner's
-SAD to the result word and spare cells, as an ECO on release 1.0's routed
-layout (section Revision 1.1). Run R11 built it on R10's build folder at
-49a2fce and signed it off: `SIGNOFF PASS bme_rev1_1: 29 passed`, with every
-own check passing on its layout. Revision 1.2 adds the last winner's index
-as a metal-only fix on release 1.1's final layout (section Revision 1.2).
-Run R12 built it on R11's database and signed it off: `SIGNOFF PASS
-bme_rev1_2: 29 passed`, no cell added, removed, moved or resized, with every
-own check passing on its layout. The release check of the three releases in
-one `make signoff` from an empty build folder has not been run (section
-Open). Figures below are from R9's sign-off (release 1.0; R10 reads the
-same), R11's (revision 1.1) and R12's (revision 1.2) unless marked.
+Release 1.0 (commit 2c7b5ec), release 1.1 (commit 8987620, the winner's SAD
+and spare cells by ECO on 1.0's routed layout) and revision 1.2 (the last
+winner's index by a metal-only fix on 1.1's final layout) are each signed
+off. Run R14 built all three from an empty build folder in a fresh clone of
+75eb426, the RTL that stops elaboration at every `SAMPLES_PER_CYCLE` but 16
+and 8 and the configurations whose unread-input waiver names exactly bits 40
+to 61 of `cmd_data`. Its netlists and base layers are the released ones, and
+it ended `SIGNOFF PASS bme: 28 passed`, `SIGNOFF PASS bme_rev1_1: 29 passed`
+and `SIGNOFF PASS bme_rev1_2: 29 passed` (frozen: 0 cells added, removed,
+moved or resized), with every own check passing
+(runs/R14_three_releases_from_empty.rst). It was not one invocation: the
+kernel killed 1.2's ECO route when it ran beside 1.1's sign-off, and 1.2 was
+built and signed off after it on the same build folder (section Open).
+Figures below are from R9's sign-off (release 1.0; R10 and R14 read the
+same), R11's (revision 1.1; R14 the same) and R12's (revision 1.2; R14
+the same) unless marked.
 
 | target | specification | release 1.0 (R9, R10) | revision 1.1 (R11) | revision 1.2 (R12) |
 |---|---|---|---|---|
@@ -71,6 +72,15 @@ bars it passed 29. Its layout is rebuilt from this checkout: rtl/, tb/,
 model/, tests/cases/ and the flow that builds it are unchanged, so `make
 finish views` gives release 1.0's layout and views, and `signoff run
 signoff/bme.toml` signs it off (R10, runs/R10_release_rebuilt.rst).
+
+The release commit cannot change, and two faults stand in it. Its RTL
+elaborates at `SAMPLES_PER_CYCLE` 9 to 15 without an error and then gives
+wrong vectors, costs and SADs, and the unread-input waiver of its sign-off
+configuration (`cmd_data[4*]`, `cmd_data[5*]`) also matches `cmd_data[4]`
+and `cmd_data[5]`, which are fields. This checkout stops elaboration at
+every size but 16 and 8 and names the waived bits 40 to 61 one by one; the
+synthesised netlist is the release's, apart from the source paths in its
+attributes (R14).
 
 ## Revision 1.1
 
@@ -120,7 +130,9 @@ with this commit's scripts pass on R10's layout. Release 1.1 is commit
 passed on it with 7 passed, 0 failed, in 19 min 1 s on an otherwise idle
 machine, close to the 20-minute aim (ci-rev1_1 and the longer proofs add
 about 4 and 2 minutes to the functional checks). The commits after it
-change only this README.
+change only this README. Release 1.1's commit carries the two faults of
+release 1.0's commit (section Release 1.0), in its RTL patch's base and in
+signoff/bme_rev1_1.toml; this checkout builds it with both mended.
 
 ## Revision 1.2
 
@@ -178,9 +190,13 @@ The figures of revision 1.2 come from R12, which ran the scripts of ab444a1
 hand on R12's databases, runs/R12_revision_1_2_metal_fix.rst). CI (`bash
 .ci/run` on a clean clone of ab444a1 with an empty HOME and CI=true) passed
 with 8 passed, 0 failed, in 15 min 30 s on an otherwise idle machine, the
-functional checks in two lanes beside the flow. Release 1.2 is not yet
-tagged: it waits for the release check of the three releases in one
-invocation (section Open). The commits after ab444a1 change only this README,
+functional checks in two lanes beside the flow. R14 built and signed it off
+again from an empty build folder with the size check and the narrowed
+waiver, with the same figures. Release 1.2 is not tagged: the release check
+of the three releases in one invocation has not passed (section Open). CI
+on d221b53 (`bash .ci/run` on a clean clone, empty HOME, CI=true, beside
+R14's flow at nice 19): 9 passed, 0 failed, in 12 min 1 s; the later
+commits change only the order of `make signoff`, documents and records. The commits after ab444a1 change only this README,
 the run records (R12, R13) and the review table's CI figure.
 
 ## Closed
@@ -235,21 +251,36 @@ the run records (R12, R13) and the review table's CI figure.
 * CI runs the functional checks in two lanes beside the flow: 8 passed, 0
   failed, in 15 min 30 s on ab444a1, against 19 min 1 s on 1.1 in one lane.
 
+* Sizes: the four modules that divide `SAMPLES_PER_CYCLE` by 8
+  (bme_sequencer, bme_shuffle, bme_window_banks, bme_lane) stop elaboration
+  at every size but 16 and 8, in rtl/ and in both revisions' patched copies.
+  `make size-check` elaborates at 12 in Verilator and read_slang, and fails
+  on the RTL before the check (3425835). The netlists of all three releases
+  are unchanged (R14).
+* The unread-input waiver of the three configurations names bits 40 to 61
+  of `cmd_data` one by one, and sign-off's structure check passes with it on
+  all three layouts (R14).
+* The interface's search bound counts from a port event, holds with no
+  forced fill write (each adds a cycle) and gives 160 cycles at size 8, and
+  the ready of a loader behind a waiting row and the jobs that the command
+  port takes while results are held are specified (doc/interface.rst).
+
 ## Open
 
-* The release check of the three releases in one `make signoff` from an
-  empty build folder has not been run. Run R13 ran `make signoff` over the
-  built folders (every stage up to date) and gave `SIGNOFF PASS bme: 29
-  passed` and `SIGNOFF PASS bme_rev1_1: 30 passed` (its figures equal to
-  R11's) with their own checks passing, in the target's phase order; it was
-  stopped in 1.2's sign-off to land, before 1.2's own checks and the summary
-  (runs/R13_signoff_three_releases_built.rst). R10 (release 1.0 from empty), R11
-  (revision 1.1) and R12 (revision 1.2) ran apart; at their stage times the
-  serial path is about 6 h at 8 threads (1.0 to GDS 3 h 51 min in R10, 1.1's
-  ECO, finish and views 53 min, 1.2's 50 min, 1.2's sign-off 25 min and the
-  own checks beside it), so it needs a session of its own started with
-  nothing else on the machine. `make signoff` runs the releases' independent
-  work side by side and writes each stage's start to build/own/signoff/times.txt.
+* The release check of the three releases in one `make signoff` has not
+  passed. In R14 the kernel's out-of-memory killer stopped 1.2's ECO route
+  (31.8 GB) while 1.1's sign-off ran beside it, after 1.0 and 1.1 had
+  signed off; 1.2 was then built and signed off by separate commands on the
+  same build folder. `make signoff` now runs no sign-off beside a route (the
+  three sign-offs together after 1.2's views); that order has not run. At
+  R14's stage times its serial path is about 6 h 45 min at 8 threads, longer
+  than a session allows with time left to land, so the check needs a build
+  folder that outlives a session or a shorter chain.
+* `SAMPLES_PER_CYCLE` takes 16 and 8 only, where the requirements accept 8
+  to 16. Every other size stops elaboration with an error (`make
+  size-check`). Release 1.0's and 1.1's commits elaborate 9 to 15 without
+  an error and give wrong results there (sections Release 1.0 and Revision
+  1.1).
 * Revision 1.2 uses no spare cell, where the plan has the spares carry the
   new logic. A binding on the spares alone (R12, first attempt: 24 gates in
   six groups 20 to 105 um from the result registers) missed setup by
@@ -315,7 +346,7 @@ Icarus Verilog, KLayout, SymbiYosys with yices, and Python 3 with pytest.
 | `make bench` | every bench run on the RTL, outside sign-off |
 | `make size-check` | elaboration at `SAMPLES_PER_CYCLE` 16 and 8 passes and at 12 stops with the RTL's size error, in Verilator and read_slang; `rev1_1-size-check` and `rev1_2-size-check` on the patched copies |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | flow stages under build/flow, redone when their inputs' content changes; `route` is the detailed route, `eco` the rounds of extraction, repair, reroute and check on the routed database (flow/eco*.tcl, `ECO_ROUNDS`), then the filler cells |
-| `make signoff` | the three releases in one invocation: release 1.0's flow to GDS and views beside the revisions' syntheses; revision 1.1's ECO, finish and views beside 1.0's sign-off; revision 1.2's beside 1.1's sign-off; then 1.2's sign-off beside the own checks of 1.0 (`xcheck`, `scan-sim`, `own-checks`, `views-check`) and 1.1 (`rev1_1-xcheck`, `rev1_1-scan-sim`, `rev1_1-own-checks`, `rev1_1-views-check`, `rev1_1-pin-access`), then those of 1.2 (`rev1_2-xcheck`, `rev1_2-scan-sim`, `rev1_2-own-checks`, `rev1_2-views-check`, `rev1_2-pin-access`, `rev1_2-views-same` and its fault, `base-check-bad`); stage times in build/own/signoff/times.txt |
+| `make signoff` | the three releases in one invocation: release 1.0's flow to GDS and views beside the revisions' syntheses; revision 1.1's ECO, finish and views beside the own checks of 1.0 (`xcheck`, `scan-sim`, `own-checks`, `views-check`); revision 1.2's beside those of 1.1 (`rev1_1-xcheck`, `rev1_1-scan-sim`, `rev1_1-own-checks`, `rev1_1-views-check`, `rev1_1-pin-access`); then the three sign-offs together beside the own checks of 1.2 (`rev1_2-xcheck`, `rev1_2-scan-sim`, `rev1_2-own-checks`, `rev1_2-views-check`, `rev1_2-pin-access`, `rev1_2-views-same` and its fault, `base-check-bad`); no sign-off beside a route; stage times in build/own/signoff/times.txt |
 | `make rev1_1-src`, `rev1_1-synth`, `rev1_1-eco`, `rev1_1-finish`, `rev1_1-views` | revision 1.1: the patched copy, its synthesis, the ECO on release 1.0's routed database, the GDS and the views, under build/rev1_1 |
 | `make rev1_1-bench`, `rev1_1-model`, `rev1_1-cases`, `rev1_1-formal` | revision 1.1's bench, model tests, cases (written into tests/cases/rev1_1/) and proofs; `ci-rev1_1` is its part of CI |
 | `make pin-access` | the pin-access trial of the abstract (`PIN_ACCESS_LEF`; `pin-access-bad` must fail) |

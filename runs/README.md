@@ -28,6 +28,7 @@ the SRAMs' typical-only view, in ps. Area is standard cells plus macros.
 | R11 | revision 1.1: RTL patch and ECO of 49a2fce on a copy of R10's build folder (release 1.0's stages up to date); `NUM_CORES` = 8; three attempts (R11 record) | ECO round 1 to GDS, views and sign-off of 1.1: SIGNOFF PASS bme_rev1_1 (29 passed); own checks of 1.1 pass | +11.0 at sign-off, SS (first attempt -39.1 on the new paths after routing) | 0 | +13.2 at SS, +1.3 at FF (func) | not rerun (ECO) | 0 router violations after the ECO route; sign-off routing, drc, lvs clean | 24,061 (10,208 cells, 13,853 macros) | R11_revision_1_1_eco.rst |
 | R12 | revision 1.2: RTL patch and metal-only ECO of the release commit, on R11's database (restored, digest equal); `NUM_CORES` = 8; two attempts (R12 record) | ECO to GDS, views and sign-off of 1.2: SIGNOFF PASS bme_rev1_2 (29 passed, frozen: no cell added, removed, moved or resized); own checks of 1.2 pass | +11.0 at sign-off, SS (first attempt, on spares, -159.8 in the flow's reading) | 0 | +13.2 at SS, +1.6 at FF (func) | not rerun (ECO) | 0 router violations after the ECO route; sign-off routing, drc, lvs clean | 24,061 (10,208 cells, 13,853 macros) | R12_revision_1_2_metal_fix.rst |
 | R13 | a72a2e9, `make signoff NUM_CORES=8` over the built folders of R10, R11 and R12 | sign-off of 1.0 and 1.1 and their own checks: SIGNOFF PASS bme (29), SIGNOFF PASS bme_rev1_1 (30, record equal to R11's); stopped in 1.2's sign-off | +11.0 at sign-off, SS (1.0, 1.1) | 0 | +12.8 / +13.2 at SS | not rerun | sign-off routing, drc, lvs clean (1.0, 1.1) | as R10, R11 | R13_signoff_three_releases_built.rst |
+| R14 | 75eb426 (sizes other than 16 and 8 stop elaboration; waiver of bits 40 to 61), `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from an empty build folder in a fresh clone; 1.2 continued by separate commands after its route was killed beside 1.1's sign-off | GDS and sign-off of all three: SIGNOFF PASS bme (28), bme_rev1_1 (29), bme_rev1_2 (29, frozen 0/0/0/0); own checks of all three pass; netlists and base layers equal to the released ones | +11.0 at sign-off, SS (each) | 0 | +12.8 / +13.2 / +13.2 at SS | 0 at global route (1.0) | 0 router violations after each route; sign-off routing, drc, lvs clean | as R10, R11, R12 | R14_three_releases_from_empty.rst |
 
 Pictures: bme_placed.png is the placement of R5, written by `make flow-image`;
 the placed databases of R6 to R8 are byte-identical to R5's, so it is also
